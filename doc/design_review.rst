@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+readers who had no part in it, who worked concrete cases through it and
+reported only faults they could show. A second reading of the plan added
+three cases (R1 to R3). Each row gives the failing case, its severity, the fix
+now in the plan or the Interface specification, and the test or run that
+covers it. Bench runs are those of ``tb/rudp_tb.sv``; their status is in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With s = 6 a round of eight reads completes two words together. In a
+       six-stage pipeline the second word reached the port at I+7 and the
+       in-flight limit capped the rate at 6/7 (about 2,315 cycles a symbol).
+     - serious
+     - Five stages from issue to the port register, with the finisher merged
+       into the port register; the rate and flow-control rules are shown in
+       the plan's read pipeline.
+     - runs ``latency``, ``workload`` (``symbol_cycles``), ``ready``
+   * - O2
+     - 1,944 mod 96 = 24, so codewords start inside a round; 96-LLR rounds
+       into 144 slots gave 0.81 word a cycle and 96 slots deadlocked.
+     - serious
+     - The window is sized against the virtual occupancy rule (V + R at most
+       ``WINDOW_LLRS``), which sustains one word a cycle from 144 slots.
+     - run ``workload``; run ``ready`` (shortening at arbitrary offsets)
+   * - O3
+     - 80 MHz, one 996-tone RU at BPSK: codeword 1 spans symbols 1 to 3, and
+       releasing a copy at codeword end deadlocked.
+     - serious
+     - A copy is freed two cycles after its last read; words carry their
+       codeword offset, so codewords stream across symbols.
+     - run ``bpsk_rep_abort``
+   * - O4
+     - The drain is about 1,985 words a symbol, not 1,960.
+     - minor
+     - The plan states 1,985 words; the limit of 2,000 cycles allows for
+       that.
+     - run ``workload``
+   * - O5
+     - The issue stage was placed both at the east end and in the centre.
+     - minor
+     - Decoder pins and the issue stage are both in the centre of the south
+       edge.
+     - placed timing of ``dec_ready`` to the issue registers
+   * - L1
+     - A flop behind a closed clock gate is not reset, so ``dec_valid`` is X
+       after reset.
+     - serious
+     - Every gate enable is ORed with its domain's reset.
+     - four-state simulation ``tb/rudp_xcheck_tb.sv``; runs ``reset_core``,
+       ``reset_both``
+   * - L2
+     - The kit's SRAM model ORs writes, hiding stale data.
+     - serious
+     - The project's SRAM model overwrites the word, in RTL and netlist runs.
+     - runs ``workload`` and ``copies`` (each copy rewritten with new data)
+   * - L3
+     - Seven words reached the six-word skid buffer, and filler words escaped
+       the count.
+     - serious
+     - Five stages, ``dec_ready`` unregistered, every presented word takes an
+       issue slot.
+     - run ``ready`` against a six-entry skid model
+   * - L4
+     - Small RUs at low modulation deadlocked as in O3, and an abort held its
+       copies.
+     - serious
+     - As O3; CTRL.abort frees every copy.
+     - run ``bpsk_rep_abort``
+   * - L5
+     - An overrun left the old symbol in the copy, sent as good data.
+     - minor
+     - Lost symbols are queued on their copy and read as zero LLRs with
+       ``dec_err``.
+     - run ``overrun``
+   * - L6
+     - An asynchronous reset assertion reached synchronous-reset logic on
+       untimed paths.
+     - minor
+     - Synchronizers assert and release synchronously.
+     - runs ``reset_core``, ``reset_axi``, ``reset_both``; sign-off crossings
+   * - B1
+     - Port budgets read against the clock pin left 300 ps of the output
+       budget.
+     - serious (in part)
+     - Budgets count from the mean clock arrival; port registers stay within
+       5% of the period of that mean and get no useful skew.
+     - sign-off clocks and sdc checks on the routed design
+   * - B2
+     - Choosing ``WINDOW_LLRS`` to hit a cell count could pick 96 and drop
+       the rate to two words in three cycles.
+     - serious
+     - The parameter is confined to 144 to 192.
+     - first synthesis cell count and run ``workload``
+   * - B3
+     - Unmatched ``clk`` and ``axi_aclk`` trees put up to 450 ps of skew on
+       paths between them.
+     - minor
+     - Both trees are built to one insertion delay.
+     - sign-off timing between the clocks at SS and FF (after the clock tree)
+   * - B4
+     - SRAM hold figures were wrong.
+     - minor
+     - 50 ps plus 8 ps at every corner; page clocks run early by useful skew.
+     - fast-corner hold at the page pins (after the clock tree)
+   * - R1
+     - A 52-tone RU at QPSK with repeats four symbols after their originals:
+       holding only the originals cannot deliver the codeword in order, and
+       whole codewords do not fit any store.
+     - serious
+     - Words carry ``dec_offset``; only the repeated positions wait in a
+       96-LLR store per RU and leave as flush words after their repeats.
+     - runs ``bpsk_rep_abort`` and ``mu`` (repetition across symbols)
+   * - R2
+     - An overrun mixed two symbols in one copy, or dropped a symbol's place
+       so that later symbols were read as earlier ones.
+     - serious
+     - A lost symbol keeps its place through a loss queue on its copy and is
+       read as zeros with ``dec_err``.
+     - run ``overrun``
+   * - R3
+     - The tones sent on a segment port and the end of a symbol were
+       undefined, so the writer and demapper could disagree on an RU's place.
+     - serious
+     - The demapper sends exactly SEG_TONES(g) tones, the described RUs' data
+       tones in subcarrier order; descriptors give each RU's base per
+       segment; the writer closes the symbol at the count.
+     - runs ``mu`` (several RUs per segment, unused tones) and ``axi``
+       (tone range refusal)

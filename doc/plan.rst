@@ -1,0 +1,326 @@
+Batken-RUDP design plan
+=======================
+
+Batken-RUDP is the multi-RU receive deparser of a 2x2 Wi-Fi 7 client
+baseband. It sits between the LLR demapper and the LDPC decoder, stores each
+OFDM symbol's LLRs in sixteen 256x256 SRAM pages, and reads them back in
+codeword order to present one 48-LLR word per cycle to the decoder. It is one
+flat block, ``rudp``, in ASAP7 at 1.2 GHz. What the block does at its ports is
+specified in the Interface specification. This document is the plan behind
+it: units, pipeline, sizes, floorplan, clocks and power, with the figures they
+rest on.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 833 ps (1.2 GHz)
+     - segment ports, pages, read pipeline, decoder port
+   * - AXI
+     - ``axi_aclk``
+     - 1,666 ps (600 MHz)
+     - AXI4-Lite slave and its register file
+
+Both clocks come from one PLL with coincident rising edges, so paths between
+them are timed as synchronous paths and no synchronizer stands between them.
+Descriptors are copied into core shadow registers at START, so the read side
+never reads an AXI register that can change under it. Requests from the AXI
+domain (start, abort, status clears) are one-cycle pulses of ``axi_aclk``,
+which the core sees for exactly two cycles and detects by their rising edge.
+
+Each domain's reset is synchronized by two flip-flops in ``rudp_reset_sync``,
+which assert and release synchronously. Every flip-flop has a synchronous
+reset or none, because no ASAP7 scan flip-flop has an asynchronous one.
+Control state is reset; LLR data registers, pack registers, window slots and
+the repetition store are not, since a valid bit or a count guards each of
+them. Every clock gate (``rudp_clock_gate``, an ICG cell) opens while its
+domain's reset is asserted, so that a register behind a closed gate is still
+reset. ``test_mode`` routes each reset pin around its synchronizer for the
+tester.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 833 ps, ``axi_aclk`` 1,666 ps
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - both 10 ns (100 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Every flip-flop is a scan flip-flop in twelve chains of at most 1,000 flops,
+ten on ``clk`` and two on ``axi_aclk``. No chain mixes the two clocks or ends
+on a synchronizer's first stage. The test enable of every clock gate is
+``scan_en``.
+
+Minimum reset lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``axi_aclk``
+cycles for ``axi_aresetn``. The core figure covers the two synchronizer
+stages and the six stages from read issue to the decoder port, twice over.
+The AXI figure is the same 16 ``clk`` cycles, which clears a handshake in
+flight.
+
+Pages
+-----
+
+Each page is one ``fakeram7_256x256`` (single port, 256 words of 256 bits,
+33.25 x 84 um, every signal pin on one 84 um edge on M4, 218 ps access in a
+typical-only view, 50 ps setup and hold) behind ``rudp_page_ram``. The page
+of segment ``g``, stream ``t`` and copy ``p`` is
+``u_pair_g{g}_t{t}/u_page_p{p}/u_sram``. Word ``w`` holds tones ``4w`` to
+``4w+3`` of one stream, tone ``4w+j`` in bits ``[60j+59:60j]``, and bits
+``[255:240]`` are zero. 980 tones use words 0 to 244. The SRAM has no write
+mask, so the writer packs four tones (or the last tones of a symbol) in a
+240-bit register before it writes the word.
+
+The two copies of a segment ping-pong by symbol. The writer fills one while
+the read side drains the other, and ownership passes by the copy state, so a
+page is never written and read in one cycle (``rudp_page_pair`` asserts it).
+A copy is freed two cycles after its last read is issued, not when its
+codewords are finished, because a codeword can span many symbols (a 26-tone
+RU at BPSK carries 24 coded bits a symbol, so a 648-bit codeword spans 27).
+
+The kit's simulation model of the SRAM ORs each write into the stored word.
+The project's model (``tb/models/fakeram7_256x256.sv``) keeps its ports and
+read behaviour and overwrites the word. Both RTL and netlist simulations use
+it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - segment writer
+     - ``rudp_seg_writer``
+     - 4
+     - input register, tone counter, four-tone pack per stream, copy state,
+       overrun and loss queue, format errors
+   * - page pair
+     - ``rudp_page_pair``
+     - 8
+     - the two copies of one segment and stream, address and enable muxes,
+       copy mux and tone select returning one 60-bit tone per read
+   * - descriptor sequencer
+     - ``rudp_desc_seq``
+     - 1
+     - shadows and configuration check, symbol and RU turns, codeword pieces,
+       issue decision for reads and word operations, copy release, status
+   * - address generator
+     - ``rudp_addr_gen``
+     - 4
+     - one per segment, walks the LDPC tone mapper's order with two counters
+       and issues reads to both streams
+   * - read crossbar
+     - ``rudp_read_xbar``
+     - 1
+     - return registers, segment and stream deparsing into a left-aligned
+       round of up to 96 LLRs
+   * - column-assembly window
+     - ``rudp_window``
+     - 1
+     - ``WINDOW_LLRS`` slots, head-aligned, appends rounds and releases the
+       LLRs of each word
+   * - codeword finisher
+     - ``rudp_cw_finisher``
+     - 1
+     - shortening and puncturing fillers, repetition store and combining,
+       decoder port register
+   * - register file
+     - ``rudp_axi_regs``
+     - 1
+     - AXI4-Lite slave, descriptors, control, status, ``irq``
+
+Read pipeline
+-------------
+
+Read issue is the edge at which an address generator loads its issue
+register. One round reads the same tone index ``k`` of the current RU from
+every page that the RU uses, so it returns R = m x N_SS x N_BPSCS LLRs, 96 at
+most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - I
+     - issue registers (page addresses, word operation), gated by
+       ``dec_ready``
+     - south band, centre
+   * - I+1
+     - the page captures the address
+     - bank
+   * - I+2
+     - return registers, after the access, copy mux, tone select and wire
+     - south band, centre
+   * - I+3
+     - crossbar register, the round in codeword order
+     - south band, centre
+   * - I+4
+     - window registers
+     - south band, centre
+   * - I+5
+     - decoder port register (``dec_*``)
+     - south edge, centre
+
+A word operation issued at I forms its word in cycle I+4 from window slots 0
+to 47, which already hold the round issued at I, and loads the port register
+at I+5. The read latency is therefore 5 cycles against the limit of 6.
+
+Flow control. ``dec_ready`` goes to the issue decision unregistered. The
+decoder lowers its registered ready after edge R, the block samples it low at
+R+1 and issues nothing from then on, and the words issued up to R reach the
+decoder at edges R+1 to R+6. That is six words, the depth of the decoder's
+skid buffer. Every presented word takes an issue slot, including shortening,
+puncturing and flush words, which need no read. Registering ``dec_ready`` at
+the port would add a seventh word.
+
+Window size. The sequencer keeps a virtual occupancy V, the LLRs issued into
+the window less the LLRs taken by issued operations, and issues a round only
+if V + R <= ``WINDOW_LLRS``. The real window lags V by at most the operation
+in the finisher stage, so it never holds more than ``WINDOW_LLRS``. At full
+rate a round of 96 LLRs is issued every second cycle and one 48-LLR word
+leaves every cycle, so V swings between about 48 and 144 and a 144-slot window
+already sustains the rate. 192 slots also absorb the short last word of each
+codeword and the switches between RUs. The parameter stays within 144 to 192
+(below 144 the rate falls short, at 96 to two words in three cycles) and is
+set at the first synthesis; its value and the measured ``symbol_cycles``
+stand in the README.
+
+Rate. A full 320 MHz, 4096-QAM, two-stream symbol is 94,080 LLRs. With
+1,944-bit codewords (40 full words and one of 24 LLRs each), that is about
+48.4 codewords and 1,985 words, one per cycle. The limit on
+``symbol_cycles`` of 2,000 leaves room for the half-full words and a few
+cycles of switching, and nothing else.
+
+Codeword pieces and repetition
+------------------------------
+
+The sequencer walks each RU's transmitted stream as a sequence of pieces
+(hold, data, parity, repeat, padding) and inserts shortening, puncturing and
+flush pieces between them, as the Interface specification defines. Each word
+carries its codeword position (``dec_offset``), so a word may stop short at a
+symbol turn and the next word of the codeword continues at the next turn. The
+decoder joins words by tag and offset.
+
+Repetition copies the first r_c transmitted bits of a codeword after its
+parity, which can be several symbols later. The originals are held in a
+repetition store of 96 LLRs for each RU in the finisher, the repeats are added
+to them with saturation, and the combined LLRs leave as flush words after the
+repeats. Only the held positions wait; the rest of the codeword leaves as it
+is read. The store is 4 x 96 x 5 = 1,920 bits. 96 LLRs (two words) cover the
+repetition of short PPDUs in small RUs. A descriptor with more repeated bits
+per codeword is refused at START with ``config_err``, and so is one whose
+repetition would reach beyond the data positions.
+
+Overrun
+-------
+
+An overrun is decided on the first tone of a symbol: if the copy it needs is
+not free, the whole symbol is lost in that segment, its tones are dropped and
+the loss is queued on the copy (up to seven). When the read side frees the
+copy, a queued loss turns it straight into a full copy marked lost. The read
+side reads lost symbols in their place and zeroes their LLRs at the return
+registers, and their words carry ``dec_err``. Later symbols keep their places
+and their codewords stay aligned.
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as wide as it is tall, with the long
+south edge facing the baseband spine. The starting utilization of 48% counts
+the synthesized standard-cell area plus the sixteen macros (44,688 um2) over
+the core. The outline is computed by the floorplan script from the synthesis
+report and is fixed at RTL freeze. The first full-size synthesis and the
+outline it gives are recorded in the runs table.
+
+Macros stand in four columns, one per segment, segment 0 at the west. Each
+column holds two page pairs, stream 0 in the lower row and stream 1 in the
+upper. In a pair, copy 0 (mirrored, pins east) and copy 1 (pins west) face
+each other across a channel of about 15 um, which holds the pair's address
+and enable muxes, copy mux and tone select. Columns are about 12 um apart,
+with a wider gap between columns 1 and 2 above the decoder pins. A south logic
+band about 40 um high holds the segment input and pack registers under their
+columns and, in its centre, the issue registers, return registers, crossbar,
+window, finisher and port registers beside the decoder pins. The upper row's
+return wires run over the lower row on M5 to M7, since the macros block only
+M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+   * - south, west to east
+     - ``seg0_*`` and ``seg1_*`` under their columns, ``dec_*`` in the centre,
+       ``seg2_*`` and ``seg3_*`` under their columns, each bus from bit 0
+   * - west, south end first
+     - ``clk``, ``axi_aclk``, ``rst_n``, ``axi_aresetn``, ``s_axi_*``,
+       ``irq``, ``test_mode``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+   * - north, east
+     - none
+
+Power and clock structure
+-------------------------
+
+Standard-cell rails follow the rows on M1 and M2. Straps on M5 cross each
+macro's M4 supply pins, and a mesh on M6 and M7 joins a mesh on M8 and M9,
+which carry power only. Signals route on M1 to M7. The clock pins sit at the
+south end of the west edge, nearest the south band. Both clocks are built to
+one insertion delay, so paths between them see only the skew of two balanced
+trees. Port budgets count from the mean clock arrival at the registers, and
+every port register must arrive within 5% of the period (about 40 ps) of that
+mean, so port registers get no useful skew. Only the page clock pins are moved
+onto early branches, by the amount that their hold budget needs.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - core period
+     - 833 ps
+     - 808 ps after 25 ps of setup uncertainty, less the 5% derate
+   * - segment inputs
+     - 330 ps outside
+     - input register at the pin
+   * - decoder outputs
+     - 375 ps outside
+     - port register at the pin
+   * - ``dec_ready``
+     - 375 ps outside
+     - about 400 ps inside to the issue registers, beside the pins
+   * - AXI4-Lite
+     - 900 ps outside, each way
+     - about 700 ps inside at 600 MHz
+   * - page read
+     - 218 ps x 1.10 = 240 ps
+     - typical-only view derated by 10%, plus copy mux, tone select and up to
+       450 um of wire to the south band, within one cycle
+   * - page input hold
+     - 50 ps plus 8 ps uncertainty, every corner
+     - 16 x (240 data + 8 address + 2 control) = 4,000 timed inputs; the
+       page clock pins run early by useful skew
+   * - static IR drop
+     - 3% per rail
+     - each active SRAM taken as 8 mW
