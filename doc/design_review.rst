@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 readers who had no part in it, who worked concrete cases through it and
 reported only faults they could show. A second reading of the plan added
-three cases (R1 to R3). Each row gives the failing case, its severity, the fix
+three cases (R1 to R3). The revised plan (word offsets, the repetition store,
+the six-register read pipeline, the virtual occupancy rule and the loss
+queue) was reviewed again in the same way, which gave X1 to X10. Each row gives the failing case, its severity, the fix
 now in the plan or the Interface specification, and the test or run that
 covers it. Bench runs are those of ``tb/rudp_tb.sv``; their status is in the
 README.
@@ -138,3 +140,70 @@ README.
        segment; the writer closes the symbol at the count.
      - runs ``mu`` (several RUs per segment, unused tones) and ``axi``
        (tone range refusal)
+   * - X1
+     - A broadcast RU that finishes in symbol 0 on its own segment leaves
+       that segment's copies unread and never freed; symbol 3 waits for good
+       and a false overrun is flagged.
+     - serious
+     - Copies of symbol n are freed together in every used segment when the
+       symbol's turns end, with or without reads.
+     - run ``mu`` (the 52-tone RU on segment 3 finishes early)
+   * - X2
+     - A 28-byte PSDU in a 242-tone RU at 16-QAM with the LDPC extra segment
+       repeats 156 bits per codeword, above the 96-LLR store, and is refused.
+     - serious
+     - Open. The limit is stated; the planned fix holds whole codewords in
+       the unused page words 245 to 255.
+     - run ``axi`` (refusal above 96); listed as open in the README
+   * - X3
+     - MRUs with unequal segment sizes (996+484, punctured 320 MHz MRUs) are
+       not supported.
+     - serious
+     - Open. The limit is stated; the fix is a per-segment ratio in the
+       segment parser and address generators.
+     - none yet; listed as open in the README
+   * - X4
+     - With synchronous assertion, the logic enters reset two edges after the
+       pin falls, so a word or AXI handshake can complete after the pin fell.
+     - serious
+     - The specification defines reset entry at the third edge after the
+       pin falls and states what can complete before it. A combinational
+       gate from the pin cannot meet the 900 ps budgets each way.
+     - runs ``reset_core``, ``reset_axi``, ``reset_both``
+   * - X5
+     - A codeword cut by the end of a PPDU or an abort was partly presented,
+       against "not presented".
+     - minor
+     - Presented words stay; the codeword gets no ``dec_last``.
+     - runs ``latency`` (incomplete codewords), ``bpsk_rep_abort``
+   * - X6
+     - The repeat piece read as presented in the ``dec_err`` rule.
+     - minor
+     - The repeat piece is not presented, like the hold piece.
+     - reference model self-test
+   * - X7
+     - A START written one or two cycles before the core leaves reset fired.
+     - minor
+     - Request edge detectors reset to the high state, so such a START is
+       lost as specified.
+     - run ``reset_core``
+   * - X8
+     - The port-level latency check (E + 4 + latency) cannot tell a 2-cycle
+       write path with a 7-cycle read from the specified split.
+     - minor
+     - Open. The sign-off bench may not look inside the design; a probe of
+       the issue and port registers is planned as a check of the project's
+       own.
+     - run ``latency`` (port-level figure only)
+   * - X9
+     - A START or an abort at the edge at which the PPDU ends had no stated
+       outcome.
+     - minor
+     - Stated: the abort finds the PPDU done, the START finds it busy.
+     - none yet
+   * - X10
+     - A combinational ``irq`` from core status misses its 900 ps budget by
+       92 ps.
+     - minor
+     - ``irq`` is a register on ``axi_aclk``.
+     - sign-off timing of ``irq``

@@ -36,10 +36,15 @@ Clocks and resets
      - AXI reset, active low. Minimum length 8 ``axi_aclk`` cycles.
 
 Both clocks must run while either reset is asserted. Each reset is
-synchronized inside the block by two flip-flops of its own clock, so the
-logic behind it leaves reset at the third rising edge of its clock after the
-pin rises. In this document, "the core leaves reset" and "the AXI domain
-leaves reset" mean that edge. Accesses are honoured from that edge on.
+synchronized inside the block by two flip-flops of its own clock, which
+assert and release synchronously. The logic behind a reset enters reset at
+the third rising edge of its clock after the pin falls, and leaves it at the
+third rising edge after the pin rises. In this document, "the core enters
+reset", "the core leaves reset" and the same for the AXI domain mean those
+edges. Accesses are honoured from the edge at which a domain leaves reset.
+Between the pin's fall and the edge at which the domain enters reset, the
+block still runs, so a word or an AXI handshake in progress can complete in
+those two cycles.
 
 The minimum lengths cover the two synchronizer stages, the six pipeline
 stages between read issue and the decoder port, and an AXI handshake in
@@ -52,10 +57,13 @@ flight, with margin.
      - Effect
    * - ``rst_n`` alone
      - Ends any PPDU at once, frees every page copy, clears the core status
-       bits and drives ``dec_valid`` low from the first edge of reset.
+       bits and drives ``dec_valid`` low from the edge at which the core
+       enters reset.
        Segment ports are ignored. AXI registers keep their values, and AXI
        accesses complete, with the core status bits reading as their reset
-       values. A START written while the core is in reset is lost.
+       values. A START whose request reaches the core while it is in reset is lost,
+       including one written up to two ``clk`` cycles before the core
+       leaves reset.
    * - ``axi_aresetn`` alone
      - Returns every AXI register to its reset value. No AXI channel accepts a
        transfer (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
@@ -214,6 +222,11 @@ start of a PPDU, is filled by the writer, is read by the read side once every
 used segment has closed that symbol, and is freed 2 ``clk`` cycles after its
 last read is issued. A copy is never written and read in the same cycle.
 
+Release. The read side frees copy ``n mod 2`` of every used segment
+together, 2 ``clk`` cycles after the last read issue of symbol ``n``, or at
+the end of symbol ``n``'s turns if no RU read anything in it (every RU has
+finished its codewords).
+
 Overrun: when ``seg{g}_first`` arrives and copy ``n mod 2`` of that segment is
 not free, symbol ``n`` is lost in that segment. Its tones are dropped,
 STATUS.overrun is set, and the loss is queued on that copy. When the copy is
@@ -344,22 +357,33 @@ different RUs alternate only at turns.
 
 End of PPDU. After the turns of symbol N_SYM - 1 the PPDU is done:
 STATUS.busy falls and STATUS.done is set. An RU that has codewords left then
-sets STATUS.incomplete, and those codewords are not presented. CTRL.abort ends
+sets STATUS.incomplete. Words of an unfinished codeword that were already
+presented stay presented, the codeword gets no word with ``dec_last``, and
+its remaining positions never come. The same holds for a codeword cut by an
+abort. CTRL.abort ends
 the PPDU at once: no further word is issued (up to five words already in the
 pipeline are still presented), every copy is freed, the writers drop tones
-until the next PPDU, STATUS.busy falls and STATUS.done is not set.
+until the next PPDU, STATUS.busy falls and STATUS.done is not set. An abort
+detected at the edge at which the last turn of the PPDU ends finds the PPDU
+done: STATUS.done is set and the abort has no further effect. A START
+detected at that edge finds the PPDU still running and is ignored with
+STATUS.config_err.
 
 Rate. With ``dec_ready`` high, the block presents one word per cycle while
 the RU in its turn has words available, which holds for a full-band RU at
 N_BPSCS = 12 with two streams and four segments. For the workload (below) a
 symbol is about 1,985 words, and ``symbol_cycles`` is at most 2,000.
 
-Limits. Repetition is held per RU, up to 96 LLRs of one codeword. A
+Limits. Repetition is held per RU, up to 96 LLRs of one codeword. This
+does not cover every PPDU that the LDPC encoding process allows: a short PPDU
+with the LDPC extra segment can repeat several hundred bits per codeword, and
+such PPDUs are refused. A
 descriptor with more repeated bits per codeword than 96, or than its data
 positions (K - s_c), is refused at START with STATUS.config_err. The tone
 mapping needs N_SD = ROWS * D_TM, and the block does not check it. An MRU
 that spans several segments must have the same N_SD in each, so the segment
-parser's ratios are equal; unequal ratios are not supported.
+parser's ratios are equal. MRUs with unequal segment sizes (996+484 and the
+punctured 320 MHz MRUs) are not supported yet.
 
 Registers
 ---------

@@ -86,8 +86,10 @@ mask, so the writer packs four tones (or the last tones of a symbol) in a
 The two copies of a segment ping-pong by symbol. The writer fills one while
 the read side drains the other, and ownership passes by the copy state, so a
 page is never written and read in one cycle (``rudp_page_pair`` asserts it).
-A copy is freed two cycles after its last read is issued, not when its
-codewords are finished, because a codeword can span many symbols (a 26-tone
+A copy is freed two cycles after the last read of its symbol is issued
+(together in every used segment, and at the end of the symbol's turns if an
+RU that has finished left nothing to read), not when its codewords are
+finished, because a codeword can span many symbols (a 26-tone
 RU at BPSK carries 24 coded bits a symbol, so a 648-bit codeword spans 27).
 
 The kit's simulation model of the SRAM ORs each write into the stored word.
@@ -204,8 +206,9 @@ set at the first synthesis; its value and the measured ``symbol_cycles``
 stand in the README.
 
 Rate. A full 320 MHz, 4096-QAM, two-stream symbol is 94,080 LLRs. With
-1,944-bit codewords (40 full words and one of 24 LLRs each), that is about
-48.4 codewords and 1,985 words, one per cycle. The limit on
+1,944-bit codewords at rate 5/6, each codeword is a data piece of 1,620 LLRs
+(34 words) and a parity piece of 324 (7 words), 41 words in all, and a symbol
+holds about 48.4 codewords, 1,984 words, one per cycle. The limit on
 ``symbol_cycles`` of 2,000 leaves room for the half-full words and a few
 cycles of switching, and nothing else.
 
@@ -224,10 +227,14 @@ parity, which can be several symbols later. The originals are held in a
 repetition store of 96 LLRs for each RU in the finisher, the repeats are added
 to them with saturation, and the combined LLRs leave as flush words after the
 repeats. Only the held positions wait; the rest of the codeword leaves as it
-is read. The store is 4 x 96 x 5 = 1,920 bits. 96 LLRs (two words) cover the
-repetition of short PPDUs in small RUs. A descriptor with more repeated bits
-per codeword is refused at START with ``config_err``, and so is one whose
-repetition would reach beyond the data positions.
+is read. The store is 4 x 96 x 5 = 1,920 bits. A descriptor with more than 96 repeated bits per codeword is refused at
+START with ``config_err``, and so is one whose repetition would reach beyond
+the data positions. 96 is short of what the LDPC encoding process allows: a
+short PPDU with the LDPC extra segment repeats up to about N_CBPS/4 bits per
+codeword (156 for a 28-byte PSDU in a 242-tone RU at 16-QAM). Holding whole
+codewords (up to 4 x 1,944 LLRs) fits in the page words that no symbol uses
+(words 245 to 255 of every page, 176 words in all), and that is the planned
+fix; it is open.
 
 Overrun
 -------
