@@ -86,10 +86,11 @@ def definitions():
                 segment_mask=0b0010, n_ss=1, n_bpscs=2, n_sd=234, d_tm=9, rows=26,
                 bases=bases_at(1, 4), l_ldpc=648, k_ldpc=324, short_base=150, short_extra=1,
                 rep_base=80, rep_extra=2), 4),
-            3: filled(model.Descriptor(
+            # a broadcast RU that finishes in symbol 1, alone on its segment
+            3: model.Descriptor(
                 segment_mask=0b1000, n_ss=2, n_bpscs=1, n_sd=48, d_tm=3, rows=16,
                 bases=bases_at(3, 5), l_ldpc=648, k_ldpc=324, short_base=250,
-                punc_base=290, punc_extra=1), 4),
+                punc_base=290, punc_extra=1, n_cw=1),
         })))
 
     cases.append(Case("bpsk_rep", 1401, model.Ppdu(
