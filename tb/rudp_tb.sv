@@ -791,15 +791,6 @@ module rudp_tb;
 
   // Case loading
 
-  function automatic bit file_present(input string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      return 1'b0;
-    $fclose(handle);
-    return 1'b1;
-  endfunction
-
   function automatic logic [123:0] tone_word(input int segment, input int index);
     case (segment)
       0: return tones0[index];
@@ -842,23 +833,15 @@ module rudp_tb;
     case_name = name;
     note($sformatf("loading case %s", name));
 
-    // files present
+    // sizes, with a marker that a missing or short file leaves in place
     foreach (meta[i])
       meta[i] = 32'hFFFF_FFFF;
-    if (!file_present({folder, "meta.hex"}) || !file_present({folder, "cfg.hex"})
-        || !file_present({folder, "expect.hex"}) || !file_present({folder, "seg0.hex"})
-        || !file_present({folder, "seg1.hex"}) || !file_present({folder, "seg2.hex"})
-        || !file_present({folder, "seg3.hex"})) begin
-      fail($sformatf("case %s is missing a file in %s", name, folder));
-      finish_bench();
-    end
     $readmemh({folder, "meta.hex"}, meta);
     if (meta[META_WORDS - 1] === 32'hFFFF_FFFF) begin
-      fail($sformatf("%smeta.hex is short", folder));
+      fail($sformatf("%smeta.hex is missing or short", folder));
       finish_bench();
     end
 
-    // sizes
     cfg_count = int'(meta[0]);
     for (int g = 0; g < 4; g++)
       tone_count[g] = int'(meta[1 + g]);
@@ -876,7 +859,7 @@ module rudp_tb;
       finish_bench();
     end
 
-    // contents, with a marker on the last line each file must fill
+    // contents, with the same marker on the last line each file must fill
     cfg_lines[cfg_count - 1] = '1;
     $readmemh({folder, "cfg.hex"}, cfg_lines);
     if (expect_count > 0)
@@ -891,12 +874,12 @@ module rudp_tb;
     $readmemh({folder, "seg2.hex"}, tones2);
     $readmemh({folder, "seg3.hex"}, tones3);
     if (cfg_lines[cfg_count - 1][47:44] != 4'h0)
-      fail($sformatf("%scfg.hex is short", folder));
+      fail($sformatf("%scfg.hex is missing or short", folder));
     if (expect_count > 0 && expect_words[expect_count - 1][279:278] != 2'b00)
-      fail($sformatf("%sexpect.hex is short", folder));
+      fail($sformatf("%sexpect.hex is missing or short", folder));
     for (int g = 0; g < 4; g++)
       if (tone_count[g] > 0 && tone_word(g, tone_count[g] - 1)[123:121] != 3'b000)
-        fail($sformatf("%sseg%0d.hex is short", folder, g));
+        fail($sformatf("%sseg%0d.hex is missing or short", folder, g));
     if (cfg_lines[cfg_count - 1] != {4'h0, CTRL, 32'h1})
       fail($sformatf("%scfg.hex does not end with the START write", folder));
 
@@ -1032,6 +1015,18 @@ module rudp_tb;
     segment_symbol = symbol;
     segment_busy = 4'hF;
     wait (segment_busy == 4'h0);
+  endtask
+
+  task automatic drive_half_symbol(input int segment, input int symbol);
+    for (int i = symbol_start[segment][symbol];
+         i < (symbol_start[segment][symbol] + symbol_end[segment][symbol]) / 2; i++) begin
+      drive_point();
+      seg_valid[segment] = 1'b1;
+      seg_first[segment] = tone_word(segment, i)[120];
+      seg_llr[segment] = tone_word(segment, i)[119:0];
+    end
+    drive_point();
+    idle_segment(segment);
   endtask
 
   task automatic send_symbols(input int first, input int last, input int period);
@@ -1874,26 +1869,29 @@ module rudp_tb;
     case_active = 1'b0;
     clear_status();
 
-    // a first tone while a symbol is open; the stale words are only counted
-    note("first tone while a symbol is open");
+    // first tones while a symbol is open, the last time in the last symbol;
+    // words of the cut symbols hold stale LLRs and are only counted
+    note("first tones while a symbol is open");
     configure_case();
     start_case();
     compare_words = 1'b0;
-    for (int i = symbol_start[g][0]; i < (symbol_start[g][0] + symbol_end[g][0]) / 2; i++) begin
-      drive_point();
-      seg_valid[g] = 1'b1;
-      seg_first[g] = tone_word(g, i)[120];
-      seg_llr[g] = tone_word(g, i)[119:0];
-    end
-    send_symbols(0, 1, period);
-    expect_status((32'h1 << BUSY) | (32'h1 << FORMAT_ERR), "STATUS after a symbol cut short");
-    abort_case(answered);
-    wait_not_busy("abort after a symbol cut short");
+    drive_half_symbol(g, 0);
+    for (int n = 0; n + 2 < symbol_count; n++)
+      send_symbol(n);
+    drive_half_symbol(g, 1);
+    drive_point();
+    seg_valid[g] = 1'b1;
+    seg_first[g] = 1'b1;
+    drive_point();
+    idle_segment(g);
+    wait_not_busy("PPDU with symbols cut short");
     wait_clocks(32);
-    note($sformatf("%0d words from the PPDU with a symbol cut short", word_index));
+    note($sformatf("%0d words from the PPDU with symbols cut short", word_index));
     case_active = 1'b0;
     compare_words = 1'b1;
-    expect_status(32'h1 << FORMAT_ERR, "STATUS after the abort");
+    read_status(value);
+    if (!value[DONE] || !value[FORMAT_ERR] || value[BUSY])
+      fail($sformatf("STATUS %08h after symbols cut short, expected done and format_err", value));
     clear_status();
 
     run_case("small", 100, 1'b0);
