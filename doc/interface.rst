@@ -169,11 +169,11 @@ Ports
      - \-
      - Static. High routes both reset pins around their synchronizers. Low in
        functional mode.
-   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
-     - 12
+     - 16
      - \-
-     - Scan chains 0 to 9 are clocked by ``clk``, 10 and 11 by ``axi_aclk``.
+     - Scan chains 0 to 13 are clocked by ``clk``, 14 and 15 by ``axi_aclk``.
 
 The ``dec_*`` outputs other than ``dec_valid`` are undefined while
 ``dec_valid`` is low. AXI4-Lite signals are ``s_axi_awvalid``,
@@ -182,6 +182,38 @@ The ``dec_*`` outputs other than ``dec_valid`` are undefined while
 ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``,
 ``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_rvalid``,
 ``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
+
+Pin order
+---------
+
+The block's pins are on its south and west edges. The south edge faces the
+demapper and the decoder, and its order, west to east, is the bus order of
+both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+   * - segment 0
+     - ``seg0_llr[0]`` to ``seg0_llr[119]``, ``seg0_valid``, ``seg0_first``
+   * - segment 1
+     - the same for ``seg1``
+   * - decoder
+     - ``dec_llr[0]`` to ``dec_llr[119]``, ``dec_valid``, ``dec_ready``,
+       ``dec_first``, ``dec_last``, ``dec_err``, ``dec_count[0]`` to
+       ``[5]``, ``dec_offset[0]`` to ``[10]``, ``dec_tag[0]`` to ``[17]``,
+       ``dec_llr[120]`` to ``dec_llr[239]``
+   * - segment 2
+     - the same for ``seg2``
+   * - segment 3
+     - the same for ``seg3``
+
+The west edge holds, south end first: ``clk``, ``axi_aclk``, ``rst_n``,
+``axi_aresetn``, the ``s_axi_*`` signals in the order of the AXI4-Lite list above
+(each bus from bit 0), ``irq``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+``[15]`` and ``scan_out[0]`` to ``[15]``. The north and east edges have no
+pins. ``flow/pins.tcl`` places the pins in this order.
 
 Segment ports
 -------------

@@ -59,8 +59,10 @@ tester.
      - both 10 ns (100 MHz)
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Every flip-flop is a scan flip-flop in twelve chains of at most 1,000 flops,
-ten on ``clk`` and two on ``axi_aclk``. No chain mixes the two clocks or ends
+Every flip-flop is a scan flip-flop in sixteen chains of at most 1,000
+flops, fourteen on ``clk`` and two on ``axi_aclk``. The first full-size
+synthesis has about 11,400 core and 900 AXI flops, so fourteen core chains
+hold about 820 flops each. No chain mixes the two clocks or ends
 on a synchronizer's first stage. The test enable of every clock gate is
 ``scan_en``.
 

@@ -3,7 +3,7 @@
 module rudp
   import rudp_pkg::*;
 #(
-  parameter int WINDOW_LLRS = 192
+  parameter int WINDOW_LLRS = 144
 ) (
   input  logic          clk,
   input  logic          axi_aclk,
@@ -50,8 +50,8 @@ module rudp
   output logic          irq,
   input  logic          scan_en,
   input  logic          test_mode,
-  input  logic [11:0]   scan_in,
-  output logic [11:0]   scan_out
+  input  logic [15:0]   scan_in,
+  output logic [15:0]   scan_out
 );
 
   // Resets

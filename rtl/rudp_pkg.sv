@@ -11,7 +11,7 @@ package rudp_pkg;
   localparam int WORD_BITS = WORD_LLRS * LLR_BITS;
   localparam int ROUND_LLRS = SEGMENTS * STREAMS * TONE_LLRS;
   localparam int REP_LLRS = 96;
-  localparam int SCAN_CHAINS = 12;
+  localparam int SCAN_CHAINS = 16;
 
   // Descriptor fields as the core uses them
   typedef struct packed {

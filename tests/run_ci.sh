@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one check and count it
+check() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+check model make model-test
+check bench make bench
+check xcheck make xcheck
+check flow make FLOW=build/ci PLACE_QUICK=1 ci-flow
+check early make FLOW=build/ci early
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
