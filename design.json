@@ -39,7 +39,8 @@
       "+test=reset_core +seed=11",
       "+test=reset_axi +seed=12",
       "+test=reset_both +seed=13",
-      "+test=axi"
+      "+test=axi",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

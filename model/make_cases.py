@@ -105,9 +105,28 @@ def definitions():
         descriptors={0: filled(full_band(0b0001, 2, 4, l_ldpc=1944, k_ldpc=1296), 6)}),
         lost=frozenset({2, 3})))
 
+    # the widest round, lost
+    cases.append(Case("overrun_wide", 1502, model.Ppdu(
+        n_sym=6, seg_tones=(26, 26, 26, 26),
+        descriptors={0: filled(model.Descriptor(
+            segment_mask=0b1111, n_ss=2, n_bpscs=12, n_sd=26, d_tm=2, rows=13,
+            l_ldpc=1944, k_ldpc=1620), 6)}),
+        lost=frozenset({2, 3})))
+
+    # symbols 3 and 4 lost on segment 1 while the read side is held
+    cases.append(Case("race", 1503, model.Ppdu(
+        n_sym=6, seg_tones=(0, 26, 0, 0),
+        descriptors={1: filled(model.Descriptor(
+            segment_mask=0b0010, n_ss=2, n_bpscs=4, n_sd=24, d_tm=4, rows=6,
+            bases=bases_at(1, 1), l_ldpc=648, k_ldpc=324, short_base=150,
+            punc_base=150), 6)}),
+        lost=frozenset({3, 4})))
+
     cases.append(Case("copies", 1601, model.Ppdu(
         n_sym=6, seg_tones=(980, 0, 0, 980),
         descriptors={3: filled(full_band(0b1001, 2, 10, l_ldpc=1944, k_ldpc=1620), 6)})))
+
+    cases += corner_cases()
 
     cases.append(Case("small", 1701, model.Ppdu(
         n_sym=3, seg_tones=(234, 0, 0, 0),
@@ -115,6 +134,88 @@ def definitions():
             segment_mask=0b0001, n_ss=2, n_bpscs=6, n_sd=234, d_tm=9, rows=26,
             l_ldpc=1296, k_ldpc=864, short_base=30, short_extra=1, punc_base=40,
             punc_extra=2), 3)})))
+    return cases
+
+
+def tone_map(n_sd, d_tm):
+    return {"n_sd": n_sd, "d_tm": d_tm, "rows": n_sd // d_tm}
+
+
+def random_descriptor(rng, mask, n_sd, d_tm, bases):
+    l_ldpc = rng.choice(model.LENGTHS_ALLOWED)
+    k_ldpc = l_ldpc * rng.choice((1, 2, 3, 5)) // rng.choice((2, 3, 4, 6))
+    k_ldpc = min(max(k_ldpc, l_ldpc // 4), l_ldpc - 24)
+    parity = l_ldpc - k_ldpc
+    rep_base = rng.choice((0, 0, rng.randrange(1, 40), rng.randrange(40, 96)))
+    short_base = rng.choice((0, rng.randrange(1, 60), rng.randrange(60, k_ldpc - rep_base - 8)))
+    punc_base = rng.choice((0, rng.randrange(1, min(60, parity - 2)), rng.randrange(0, parity - 2)))
+    return model.Descriptor(
+        segment_mask=mask, n_ss=rng.choice((1, 2)), n_bpscs=rng.choice(model.BPSCS_ALLOWED),
+        bases=bases, l_ldpc=l_ldpc, k_ldpc=k_ldpc, short_base=short_base,
+        short_extra=rng.randrange(0, 4), punc_base=punc_base, punc_extra=rng.randrange(0, 4),
+        rep_base=rep_base, rep_extra=rng.randrange(0, 4) if rep_base < 96 else 0,
+        **tone_map(n_sd, d_tm))
+
+
+# RUs of random shapes side by side, each filled with whole codewords
+def random_mix(seed, n_sym, rus):
+    rng = random.Random(seed)
+    while True:
+        used = [0] * model.SEGMENTS
+        descriptors = {}
+        for index in sorted(rng.sample(range(model.DESCRIPTORS), rus)):
+            mask = rng.choice((1, 2, 4, 8, 3, 6, 12, 5, 9, 7, 14, 11, 15))
+            d_tm = rng.randrange(1, 9)
+            n_sd = d_tm * rng.randrange(1, 17)
+            bases = [0] * model.SEGMENTS
+            for g in range(model.SEGMENTS):
+                if mask >> g & 1:
+                    bases[g] = used[g] + rng.randrange(0, 3)
+                    used[g] = bases[g] + n_sd
+            descriptors[index] = random_descriptor(rng, mask, n_sd, d_tm, tuple(bases))
+        seg_tones = tuple(tones + rng.randrange(0, 3) if tones else 0 for tones in used)
+        if max(seg_tones) > 1023:
+            continue
+        for descriptor in descriptors.values():
+            filled(descriptor, n_sym)
+        if all(descriptor.n_cw > 0 for descriptor in descriptors.values()):
+            return model.Ppdu(n_sym=n_sym, seg_tones=seg_tones, descriptors=descriptors)
+
+
+def corner_cases():
+    # one-tone and 65-tone segments
+    cases = [Case("seg_sizes", 1901, model.Ppdu(
+        n_sym=4, seg_tones=(1, 65, 65, 129),
+        descriptors={
+            0: model.Descriptor(
+                segment_mask=0b0001, n_ss=1, n_bpscs=12, n_sd=1, d_tm=1, rows=1,
+                l_ldpc=648, k_ldpc=324, short_base=300, punc_base=300, n_cw=1),
+            1: filled(model.Descriptor(
+                segment_mask=0b0110, n_ss=2, n_bpscs=10, n_sd=65, d_tm=5, rows=13,
+                l_ldpc=1296, k_ldpc=1080, punc_base=21, punc_extra=3), 4),
+            3: filled(model.Descriptor(
+                segment_mask=0b1000, n_ss=1, n_bpscs=6, n_sd=128, d_tm=8, rows=16,
+                bases=bases_at(3, 1), l_ldpc=1944, k_ldpc=1458, rep_base=20,
+                rep_extra=2), 4),
+        }))]
+
+    # repetition pieces cut by symbol turns at many offsets
+    cases.append(Case("rep_offsets", 1902, model.Ppdu(
+        n_sym=56, seg_tones=(13, 7, 0, 0),
+        descriptors={
+            0: filled(model.Descriptor(
+                segment_mask=0b0001, n_ss=1, n_bpscs=1, n_sd=13, d_tm=1, rows=13,
+                l_ldpc=648, k_ldpc=324, short_base=200, punc_base=290, rep_base=95,
+                rep_extra=1), 56),
+            1: filled(model.Descriptor(
+                segment_mask=0b0010, n_ss=1, n_bpscs=2, n_sd=7, d_tm=7, rows=1,
+                l_ldpc=648, k_ldpc=432, short_base=300, punc_base=180, punc_extra=1,
+                rep_base=70, rep_extra=1), 56),
+        })))
+
+    for number in range(8):
+        cases.append(Case(f"mix{number}", 1800 + number,
+                          random_mix(1800 + number, 3 + number % 3, 2 + number % 3)))
     return cases
 
 

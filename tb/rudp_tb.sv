@@ -101,8 +101,8 @@ module rudp_tb;
   logic irq;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [11:0] scan_in = 12'h0;
-  logic [11:0] scan_out;
+  logic [15:0] scan_in = 16'h0;
+  logic [15:0] scan_out;
 
   rudp dut (
     .clk(clk),
@@ -179,6 +179,7 @@ module rudp_tb;
   int symbol_start [4][SYMBOL_MAX];
   int symbol_end [4][SYMBOL_MAX];
   longint symbol_close [SYMBOL_MAX];
+  longint symbol_opened [SYMBOL_MAX];
   logic [31:0] lost_mask = 32'h0;
   int symbol1_first = 0;
   int symbol1_last = 0;
@@ -988,6 +989,8 @@ module rudp_tb;
       seg_valid[segment] = 1'b1;
       seg_first[segment] = tone[120];
       seg_llr[segment] = tone[119:0];
+      if (i == symbol_start[segment][symbol] && cycle < symbol_opened[symbol])
+        symbol_opened[symbol] = cycle;
       last_edge = cycle;
     end
     if (!stop_tones)
@@ -1012,6 +1015,7 @@ module rudp_tb;
 
   task automatic send_symbol(input int symbol);
     symbol_close[symbol] = 0;
+    symbol_opened[symbol] = 64'h7FFF_FFFF_FFFF_FFFF;
     segment_symbol = symbol;
     segment_busy = 4'hF;
     wait (segment_busy == 4'h0);
@@ -1315,11 +1319,16 @@ module rudp_tb;
   endtask
 
   task automatic test_overrun();
+    overrun_case("overrun");
+    overrun_case("overrun_wide");
+  endtask
+
+  task automatic overrun_case(input string name);
     int period;
     int last_lost;
     logic [31:0] status;
     ready_mode = READY_LOW;
-    load_case("overrun");
+    load_case(name);
     last_lost = -1;
     for (int n = 0; n < 32; n++)
       if (lost_mask[n])
@@ -1398,8 +1407,8 @@ module rudp_tb;
     note($sformatf("%0d words after the abort response, %0d in all", words_after_abort,
                    word_index));
     read_status(status);
-    if (status[BUSY] || status[DONE] || status[FORMAT_ERR])
-      fail($sformatf("STATUS %08h after tones of an aborted PPDU", status));
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %08h after tones of an aborted PPDU, expected 0", status));
     case_active = 1'b0;
     clear_status();
 
@@ -1617,6 +1626,39 @@ module rudp_tb;
     reg_expect(address, model_value(address), "after a same-cycle access");
   endtask
 
+  // Read with rready low for a number of axi_aclk edges after the data
+  // appears; the AXI monitor checks that the data stay put
+  task automatic read_rready_low(input logic [11:0] address, input int hold);
+    int waited;
+    drive_point();
+    s_axi_rready = 1'b0;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axi_aclk);
+      waited++;
+    end while (!s_axi_arready && waited < AXI_TIMEOUT);
+    drive_point();
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    while (!s_axi_rvalid && waited < AXI_TIMEOUT) begin
+      @(posedge axi_aclk);
+      waited++;
+    end
+    repeat (hold)
+      @(posedge axi_aclk);
+    if (!s_axi_rvalid || s_axi_rresp != OKAY || s_axi_rdata !== model_value(address))
+      fail($sformatf("read of %03h with rready low: rvalid %b, rresp %b, data %08h, expected %08h",
+                     address, s_axi_rvalid, s_axi_rresp, s_axi_rdata, model_value(address)));
+    drive_point();
+    s_axi_rready = 1'b1;
+    @(posedge axi_aclk);
+    drive_point();
+    if (s_axi_rvalid)
+      fail($sformatf("read of %03h: rvalid still high after rready", address));
+  endtask
+
   // START of a configuration that must be refused
   task automatic expect_refused(input logic [11:0] address, input logic [31:0] value,
                                 input string rule);
@@ -1635,6 +1677,191 @@ module rudp_tb;
     end
     reg_write(STATUS, 32'h1 << CONFIG_ERR);
     reg_write(address, cfg_value(address));
+  endtask
+
+  // Refusal sweep: four valid descriptors from the small case, enabled
+  // together, and one field of one descriptor moved to either side of a
+  // START rule
+  logic [31:0] sweep_base [4][9];
+  int sweep_checks = 0;
+
+  function automatic logic [11:0] sweep_address(input int d, input int word);
+    return descriptor_address(d, 6'(4 * word));
+  endfunction
+
+  task automatic sweep_outcome(input bit accepted, input string rule);
+    logic [31:0] status;
+    sweep_checks++;
+    reg_write(CTRL, 32'h1);
+    read_status(status);
+    if (accepted) begin
+      if (status !== 32'h1)
+        fail($sformatf("%s: STATUS %08h after START, expected busy only", rule, status));
+      reg_write(CTRL, 32'h2);
+      wait_not_busy(rule);
+      expect_status(32'h0, {rule, ", aborted"});
+    end else begin
+      if (status !== (32'h1 << CONFIG_ERR))
+        fail($sformatf("%s: STATUS %08h after START, expected config_err only", rule, status));
+      if (status[BUSY]) begin
+        reg_write(CTRL, 32'h2);
+        wait_not_busy(rule);
+      end
+      reg_write(STATUS, STICKY);
+    end
+  endtask
+
+  // Write up to two words of descriptor d, START, then restore them
+  task automatic sweep_two(input int d, input int word, input logic [31:0] value,
+                           input int other, input logic [31:0] other_value,
+                           input bit accepted, input string rule);
+    string what;
+    what = $sformatf("descriptor %0d, %s", d, rule);
+    reg_write(sweep_address(d, word), value);
+    if (other >= 0)
+      reg_write(sweep_address(d, other), other_value);
+    sweep_outcome(accepted, what);
+    reg_write(sweep_address(d, word), sweep_base[d][word]);
+    if (other >= 0)
+      reg_write(sweep_address(d, other), sweep_base[d][other]);
+  endtask
+
+  task automatic sweep_one(input int d, input int word, input logic [31:0] value,
+                           input bit accepted, input string rule);
+    sweep_two(d, word, value, -1, 32'h0, accepted, rule);
+  endtask
+
+  // Sums against K: SHORT and REP written together, with PUNC cleared
+  task automatic sweep_info(input int d, input int length, input int k,
+                            input logic [31:0] short_value, input logic [31:0] rep_value,
+                            input bit accepted);
+    string what;
+    what = $sformatf("descriptor %0d, L %0d, K %0d, SHORT %08h, REP %08h", d, length, k,
+                     short_value, rep_value);
+    reg_write(sweep_address(d, 4), 32'(length) | (32'(k) << 16));
+    reg_write(sweep_address(d, 6), short_value);
+    reg_write(sweep_address(d, 7), 32'h0);
+    reg_write(sweep_address(d, 8), rep_value);
+    sweep_outcome(accepted, what);
+    for (int word = 4; word <= 8; word++)
+      if (word != 5)
+        reg_write(sweep_address(d, word), sweep_base[d][word]);
+  endtask
+
+  task automatic refusal_sweep();
+    int ks [4] = '{864, 1022, 1535, 323};
+    int lengths [4] = '{1296, 1296, 1944, 648};
+    int spare;
+    logic [31:0] value;
+    note("refusal rules on every descriptor");
+    load_case("small");
+    for (int d = 0; d < 4; d++)
+      for (int word = 0; word < 9; word++)
+        sweep_base[d][word] = cfg_value(descriptor_address(0, 6'(4 * word)));
+    for (int d = 0; d < 4; d++)
+      for (int word = 0; word < 9; word++)
+        reg_write(sweep_address(d, word), sweep_base[d][word]);
+    reg_write(PPDU, 32'h000F_0003);
+    reg_write(SEG_TONES01, 32'h03E8_03E8);
+    reg_write(SEG_TONES23, 32'h03E8_03E8);
+    clear_status();
+    sweep_outcome(1'b1, "four valid descriptors");
+
+    for (int d = 0; d < 4; d++) begin
+      // segment mask and N_BPSCS
+      sweep_one(d, 0, sweep_base[d][0] & ~32'hF, 1'b0, "empty segment mask");
+      for (int bits = 0; bits < 16; bits++)
+        sweep_one(d, 0, (sweep_base[d][0] & ~32'hF00) | (32'(bits) << 8),
+                  bits inside {1, 2, 4, 6, 8, 10, 12}, $sformatf("N_BPSCS %0d", bits));
+
+      // L and K
+      foreach (lengths[i]) begin
+        for (int step = -1; step <= 1; step++)
+          sweep_two(d, 4, 32'(lengths[i] + step) | (32'(lengths[i] / 2) << 16), 7, 32'h0,
+                    step == 0, $sformatf("L %0d", lengths[i] + step));
+      end
+      sweep_two(d, 4, 32'h0200_07FF, 7, 32'h0, 1'b0, "L 2047");
+      sweep_two(d, 4, 32'h0000_0000, 7, 32'h0, 1'b0, "L 0");
+      sweep_two(d, 4, 32'h050F_0510, 7, 32'h0, 1'b1, "K one below L");
+      sweep_two(d, 4, 32'h0510_0510, 7, 32'h0, 1'b0, "K equal to L");
+      sweep_two(d, 4, 32'h07FF_0510, 7, 32'h0, 1'b0, "K 2047");
+
+      // zero fields of the tone map and N_CW
+      value = sweep_base[d][1];
+      sweep_one(d, 1, value & ~32'h001F_0000, 1'b0, "D_TM 0");
+      sweep_one(d, 1, value & ~32'hFFC0_0000, 1'b0, "ROWS 0");
+      sweep_one(d, 1, value & ~32'h3FF, 1'b0, "N_SD 0");
+      sweep_one(d, 1, (value & ~32'hFFDF_0000) | 32'h0041_0000, 1'b1, "D_TM 1 and ROWS 1");
+      sweep_one(d, 5, 32'h0, 1'b0, "N_CW 0");
+      sweep_one(d, 5, 32'h1, 1'b1, "N_CW 1");
+      sweep_one(d, 5, 32'hFFFF, 1'b1, "N_CW 65535");
+
+      // tones of each segment: base 5 + d and N_SD 234
+      for (int g = 0; g < 4; g++) begin
+        logic [11:0] tones_address;
+        int shift;
+        tones_address = g < 2 ? SEG_TONES01 : SEG_TONES23;
+        shift = 16 * (g % 2);
+        reg_write(sweep_address(d, 0), (sweep_base[d][0] & ~32'hF) | (32'h1 << g));
+        reg_write(sweep_address(d, g < 2 ? 2 : 3), 32'(5 + d) << shift);
+        for (int tones = 237 + d; tones <= 240 + d; tones++) begin
+          reg_write(tones_address, (32'h03E8_03E8 & ~(32'h3FF << shift)) | (32'(tones) << shift));
+          sweep_outcome(tones >= 239 + d, $sformatf("descriptor %0d, base %0d and SEG_TONES(%0d) %0d",
+                                                    d, 5 + d, g, tones));
+        end
+        reg_write(tones_address, 32'h03E8_03E8 & ~(32'h3FF << shift));
+        sweep_outcome(1'b0, $sformatf("descriptor %0d, SEG_TONES(%0d) 0", d, g));
+        reg_write(sweep_address(d, g < 2 ? 2 : 3), 32'h3FF << shift);
+        reg_write(tones_address, 32'h03E8_03E8);
+        sweep_outcome(1'b0, $sformatf("descriptor %0d, base 1023 in segment %0d", d, g));
+        reg_write(sweep_address(d, 0), sweep_base[d][0]);
+        reg_write(sweep_address(d, g < 2 ? 2 : 3), 32'h0);
+      end
+
+      // shortening and repetition against K, at several K
+      foreach (ks[i]) begin
+        spare = 3 + 5 * d + i;
+        sweep_info(d, lengths[i], ks[i], 32'(ks[i] - spare), 32'(spare), 1'b1);
+        sweep_info(d, lengths[i], ks[i], 32'(ks[i] - spare + 1), 32'(spare), 1'b0);
+        sweep_info(d, lengths[i], ks[i], 32'h0001_0000 | 32'(ks[i] - spare - 2), 32'h0001_0000 | 32'(spare),
+                   1'b1);
+        sweep_info(d, lengths[i], ks[i], 32'h0001_0000 | 32'(ks[i] - spare - 1), 32'h0001_0000 | 32'(spare),
+                   1'b0);
+      end
+      sweep_info(d, 1296, 864, 32'h7FF, 32'h0, 1'b0);
+      for (int b = 0; b < 16; b++) begin
+        sweep_info(d, 1296, 864, (32'h1 << (16 + b)) | 32'd854, 32'd10, 1'b0);
+        sweep_info(d, 1296, 864, 32'd854, (32'h1 << (16 + b)) | 32'd10, 1'b0);
+      end
+
+      // repetition limit, with shortening cleared
+      sweep_two(d, 8, 32'd96, 6, 32'h0, 1'b1, "REP 96");
+      sweep_two(d, 8, 32'd97, 6, 32'h0, 1'b0, "REP 97");
+      sweep_two(d, 8, 32'h7FF, 6, 32'h0, 1'b0, "REP 2047");
+      for (int b = 0; b < 16; b++) begin
+        sweep_two(d, 8, (32'h1 << (16 + b)) | 32'd95, 6, 32'h0, 1'b1,
+                  $sformatf("REP 95 with EXTRA bit %0d", b));
+        sweep_two(d, 8, (32'h1 << (16 + b)) | 32'd96, 6, 32'h0, 1'b0,
+                  $sformatf("REP 96 with EXTRA bit %0d", b));
+      end
+
+      // puncturing against L - K, at several K
+      foreach (ks[i]) begin
+        int parity;
+        parity = lengths[i] - ks[i];
+        value = 32'(lengths[i]) | (32'(ks[i]) << 16);
+        sweep_two(d, 4, value, 7, 32'(parity - 1), 1'b1, $sformatf("PUNC %0d of %0d", parity - 1, parity));
+        sweep_two(d, 4, value, 7, 32'(parity), 1'b0, $sformatf("PUNC %0d of %0d", parity, parity));
+        sweep_two(d, 4, value, 7, 32'h0001_0000 | 32'(parity - 2), 1'b1,
+                  $sformatf("PUNC %0d with EXTRA of %0d", parity - 2, parity));
+        sweep_two(d, 4, value, 7, 32'h0001_0000 | 32'(parity - 1), 1'b0,
+                  $sformatf("PUNC %0d with EXTRA of %0d", parity - 1, parity));
+      end
+      sweep_one(d, 7, 32'h7FF, 1'b0, "PUNC 2047");
+      for (int b = 0; b < 16; b++)
+        sweep_one(d, 7, (32'h1 << (16 + b)) | 32'd431, 1'b0, $sformatf("PUNC 431 with EXTRA bit %0d", b));
+    end
+    note($sformatf("%0d STARTs in the refusal sweep", sweep_checks));
   endtask
 
   task automatic test_axi();
@@ -1711,6 +1938,13 @@ module rudp_tb;
     reg_write(IRQ_EN, 32'h0);
     reg_write(descriptor_address(2, LDPC), 32'h0);
     reg_write(PPDU, 32'h0);
+
+    // read data held until rready
+    note("read data held while rready is low");
+    read_rready_low(ID, 5);
+    reg_write(descriptor_address(3, REP), 32'h0042_0017);
+    read_rready_low(descriptor_address(3, REP), 3);
+    reg_write(descriptor_address(3, REP), 32'h0);
 
     // STATUS clearing and irq
     note("STATUS write-one-to-clear and irq");
@@ -1894,8 +2128,116 @@ module rudp_tb;
       fail($sformatf("STATUS %08h after symbols cut short, expected done and format_err", value));
     clear_status();
 
+    refusal_sweep();
     run_case("small", 100, 1'b0);
     check_registers("registers at the end");
+  endtask
+
+  // START, then tone 0 of symbol 0 sampled at the edge at which a STATUS
+  // read is taken. The read must return busy, so the tone belongs to the PPDU.
+  task automatic early_first_tone(input string name);
+    int period;
+    longint handshake;
+    longint read_taken;
+    longint write_taken;
+    logic [31:0] status;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_done;
+    bit read_done;
+    load_case(name);
+    configure_case();
+    period = symbol_period(100, 1'b0);
+    note("first tone at the edge STATUS.busy is first read");
+    arm_checker();
+    drive_point();
+    fork
+      axi_write_now(CTRL, 32'h1, 4'hF, write_response, write_done, write_taken);
+      begin
+        do
+          @(posedge axi_aclk);
+        while (!(s_axi_awvalid && s_axi_awready));
+        handshake = cycle;
+        fork
+          begin
+            drive_point();
+            axi_read_now(STATUS, status, read_response, read_done, read_taken);
+          end
+          begin
+            wait_clocks(3);
+            send_symbol(0);
+          end
+        join
+      end
+    join
+    if (!write_done || !read_done)
+      fail("START write or STATUS read did not complete");
+    else if (read_taken != symbol_opened[0])
+      fail($sformatf("STATUS read taken at edge %0d, first tone sampled at edge %0d", read_taken,
+                     symbol_opened[0]));
+    else if (status !== 32'h1)
+      fail($sformatf("STATUS %08h at edge %0d, %0d edges after the START write, expected busy only",
+                     status, read_taken, read_taken - handshake));
+    wait_clocks(period);
+    send_symbols(1, symbol_count - 1, period);
+    finish_case(32'h0, 1'b1, 8 * period + 20000);
+  endtask
+
+  // Symbols 0 and 1 stored, the read side held in symbol 1, symbol 2 stored
+  // and symbol 3 lost. The read side then resumes, and tone 0 of symbol 4
+  // arrives a given number of edges later, while copy 0 still holds symbol 2,
+  // so symbol 4 is lost too, whenever copy 1 is released.
+  task automatic race_trial(input int offset, output longint symbol1_delay);
+    int period;
+    longint resumed;
+    period = symbol_period(100, 1'b0);
+    ready_mode = READY_LOW;
+    configure_case();
+    start_case();
+    send_symbol(0);
+    send_symbol(1);
+    wait_clocks(8);
+    ready_mode = READY_HIGH;
+    wait_for_words(symbol0_words, 4 * period);
+    ready_mode = READY_LOW;
+    wait_clocks(16);
+    send_symbol(2);
+    send_symbol(3);
+    wait_clocks(8);
+    drive_point();
+    ready_mode = READY_HIGH;
+    resumed = cycle;
+    wait_clocks(offset);
+    send_symbol(4);
+    wait_for_words(symbol1_last + 1, 4 * period);
+    symbol1_delay = word_edge[symbol1_last] - resumed;
+    wait_clocks(4 * period);
+    send_symbol(5);
+    finish_case(32'h0, 1'b1, 8 * period + 20000);
+  endtask
+
+  task automatic release_race();
+    longint delay;
+    longint ignored;
+    load_case("race");
+    if (lost_mask != 32'h18) begin
+      fail($sformatf("race case loses symbols %b, expected 3 and 4", lost_mask));
+      return;
+    end
+    race_trial(0, delay);
+    note($sformatf("last word of symbol 1 %0d edges after dec_ready rose", delay));
+    for (int offset = int'(delay) - 12; offset <= int'(delay) + 1; offset++)
+      race_trial(offset, ignored);
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic test_corners();
+    early_first_tone("small");
+    release_race();
+    run_case("seg_sizes", 100, 1'b0);
+    run_case("rep_offsets", 100, 1'b0);
+    for (int i = 0; i < 8; i++)
+      run_case($sformatf("mix%0d", i), 100, 1'b0);
   endtask
 
   // Main sequence
@@ -1939,6 +2281,7 @@ module rudp_tb;
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "axi": test_axi();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     test_ran = 1'b1;

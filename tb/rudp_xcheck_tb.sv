@@ -34,7 +34,7 @@ module rudp_xcheck_tb;
   logic s_axi_rready = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [11:0] scan_in = 'x;
+  logic [15:0] scan_in = 'x;
 
   // Outputs
   logic dec_valid;
@@ -54,7 +54,7 @@ module rudp_xcheck_tb;
   logic [31:0] s_axi_rdata;
   logic [1:0] s_axi_rresp;
   logic irq;
-  logic [11:0] scan_out;
+  logic [15:0] scan_out;
 
   rudp dut (
     .clk(clk),

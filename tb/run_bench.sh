@@ -4,7 +4,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 BUILD=build/bench
-RUNS=(workload latency ready mu bpsk_rep_abort overrun copies reset_core reset_axi reset_both axi)
+RUNS=(workload latency ready mu bpsk_rep_abort overrun copies reset_core reset_axi reset_both axi corners)
 PERIOD_NS=${PERIOD_NS:-0.8333}
 SEED=${SEED:-}
 if [ $# -gt 0 ]; then

@@ -17,7 +17,8 @@ module fakeram7_256x256 (
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
     end else begin
-      rd_out <= 'x;
+      // Drive unknown read data as random words, so no output may rely on it
+      rd_out <= {8{$urandom}};
     end
   end
 
