@@ -22,7 +22,7 @@ PLACE_INPUTS := $(FLOW)/3_pdn.odb flow/settings.tcl flow/place.tcl constraints/r
 CHECK_INPUTS := $(FLOW)/4_place.odb $(FLOW)/2_floorplan.odb flow/settings.tcl flow/check_floorplan.tcl
 
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault ci-flow clean FORCE
-.PHONY: cases model-test bench xcheck early ci
+.PHONY: cases model-test bench xcheck early ci picture
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -99,3 +99,12 @@ early: $(FLOW)/4_place.odb
 
 ci:
 	tests/run_ci.sh
+
+# Layout picture of the placed design
+
+PICTURE_DB ?= $(FLOW)/4_place.odb
+PICTURE ?= $(FLOW)/reports/place.png
+
+picture: $(PICTURE_DB)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_OUT=$(FLOW)/reports/picture.txt $(OPENROAD) flow/picture.tcl
+	python3 flow/picture.py $(FLOW)/reports/picture.txt $(PICTURE) 900

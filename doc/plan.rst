@@ -256,8 +256,15 @@ The outline is a rectangle about twice as wide as it is tall, with the long
 south edge facing the baseband spine. The starting utilization of 48% counts
 the synthesized standard-cell area plus the sixteen macros (44,688 um2) over
 the core. The outline is computed by the floorplan script from the synthesis
-report and is fixed at RTL freeze. The first full-size synthesis and the
-outline it gives are recorded in the runs table.
+report and is fixed at RTL freeze.
+
+The plan estimated 50,000 cells and 9,000 um2 of standard cells. The first
+full-size synthesis gave 97,000 cells (11,155 um2) with a 192-slot window;
+the window, the finisher's repetition store and the crossbar are wide muxes
+over 5-bit LLRs and make up most of it. The window was then set to 144 slots,
+the smallest that keeps one word per cycle, which gives 89,290 cells and
+10,381 um2. The planned size is corrected to that figure. At 48% the core is
+479.0 x 239.5 um inside a die of 483.4 x 243.8 um.
 
 Macros stand in four columns, one per segment, segment 0 at the west. Each
 column holds two page pairs, stream 0 in the lower row and stream 1 in the

@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is the slow corner (SS,
+0.63 V, 100 C) in the ``func`` mode, with ideal clocks, 25 ps setup
+uncertainty and 5% derate, 10% on the pages; figures that rest on the pages'
+typical-only view are estimates. Overflow is from a global route taken as an
+estimate after placement. A record of each run that decided something stands
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps, FF)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - r01
+     - before 195d390
+     - placement
+     - -56.8
+     - -6,048
+     - -14.7
+     - not taken
+     - not run
+     - 96,902 (synthesis)
+     - 11,141
+   * - r02
+     - 195d390
+     - placement
+     - -24.8
+     - -418
+     - -14.2
+     - 0
+     - not run
+     - 97,001 (synthesis)
+     - 11,155
+   * - r03
+     - 01c0279
+     - placement
+     - -8.1
+     - -58
+     - -13.8
+     - 0
+     - not run
+     - 89,290 (synthesis)
+     - 10,381
+
+Hold before the clock tree is shown for completeness; it is repaired after
+the tree is built.
