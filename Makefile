@@ -93,6 +93,9 @@ bench:
 
 xcheck:
 	tb/run_xcheck.sh
+	@echo "four-state check without a core reset, expected to fail"
+	! XCHECK_FAULT=no_reset tb/run_xcheck.sh > build/xcheck_fault.log 2>&1
+	grep -q '^FAIL' build/xcheck_fault.log
 
 early: $(FLOW)/4_place.odb
 	signoff run signoff/rudp.toml --early $(FLOW)/4_place.odb --out $(SIGNOFF_OUT)/ci-early

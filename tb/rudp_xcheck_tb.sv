@@ -196,7 +196,12 @@ module rudp_xcheck_tb;
     // pins unknown at power-up, then both resets at their minimum length
     repeat (UNKNOWN_CYCLES)
       @(negedge clk);
+`ifdef XCHECK_NO_RESET
+    // Leave the core reset pin high, a planted fault that the check must catch
+    rst_n = 1'b1;
+`else
     rst_n = 1'b0;
+`endif
     axi_aresetn = 1'b0;
     fork
       begin

@@ -19,9 +19,16 @@ for file in "${RTL[@]}" "${MODELS[@]}" tb/rudp_xcheck_tb.sv; do
 done
 mkdir -p "$BUILD"
 
+# Plant a fault on request
+DEFINES=()
+if [ "${XCHECK_FAULT:-}" = no_reset ]; then
+  echo "run_xcheck: planted fault, the core reset is never asserted"
+  DEFINES=(-DXCHECK_NO_RESET)
+fi
+
 # Compile the RTL as written
 echo "run_xcheck: compiling with Icarus Verilog"
-if iverilog -g2012 -s rudp_xcheck_tb -o "$BUILD/xcheck.vvp" "${RTL[@]}" "${MODELS[@]}" \
+if iverilog -g2012 "${DEFINES[@]}" -s rudp_xcheck_tb -o "$BUILD/xcheck.vvp" "${RTL[@]}" "${MODELS[@]}" \
     tb/rudp_xcheck_tb.sv >"$BUILD/iverilog.log" 2>&1; then
   echo "run_xcheck: simulating the RTL as written"
 else
@@ -44,7 +51,7 @@ else
     echo "run_xcheck: Yosys failed, see $BUILD/yosys.log"
     exit 1
   fi
-  if ! iverilog -g2012 -s rudp_xcheck_tb -o "$BUILD/xcheck.vvp" "$BUILD/rudp_elaborated.v" \
+  if ! iverilog -g2012 "${DEFINES[@]}" -s rudp_xcheck_tb -o "$BUILD/xcheck.vvp" "$BUILD/rudp_elaborated.v" \
       "${MODELS[@]}" tb/rudp_xcheck_tb.sv >"$BUILD/iverilog.log" 2>&1; then
     grep -m 10 "error" "$BUILD/iverilog.log"
     echo "run_xcheck: Icarus failed on the elaborated RTL, see $BUILD/iverilog.log"
