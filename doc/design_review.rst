@@ -123,14 +123,15 @@ README.
      - serious
      - Words carry ``dec_offset``; only the repeated positions wait in a
        96-LLR store per RU and leave as flush words after their repeats.
-     - runs ``bpsk_rep_abort`` and ``mu`` (repetition across symbols)
+     - runs ``bpsk_rep_abort``, ``mu`` and ``corners`` (repetition cut by
+       symbol turns at many offsets)
    * - R2
      - An overrun mixed two symbols in one copy, or dropped a symbol's place
        so that later symbols were read as earlier ones.
      - serious
      - A lost symbol keeps its place through a loss queue on its copy and is
        read as zeros with ``dec_err``.
-     - run ``overrun``
+     - run ``overrun`` (cases ``overrun`` and ``overrun_wide``)
    * - R3
      - The tones sent on a segment port and the end of a symbol were
        undefined, so the writer and demapper could disagree on an RU's place.
@@ -184,9 +185,9 @@ README.
    * - X7
      - A START written one or two cycles before the core leaves reset fired.
      - minor
-     - Request edge detectors reset to the high state, so such a START is
-       lost as specified.
-     - run ``reset_core``
+     - The request edge detectors follow the request during reset, so no
+       edge appears when the core leaves it and such a START is lost.
+     - none yet; the bench has no START at those two edges
    * - X8
      - The port-level latency check (E + 4 + latency) cannot tell a 2-cycle
        write path with a 7-cycle read from the specified split.
