@@ -46,8 +46,8 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_aclk]
 
 # Core ports and chains
-set core_inputs [get_ports {seg* dec_ready rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[14] scan_in[15] scan_in[12] scan_in[13]}]
-set core_outputs [get_ports -filter "direction == output" {dec_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[14] scan_out[15] scan_out[12] scan_out[13]}]
+set core_inputs [get_ports {seg* dec_ready rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_outputs [get_ports -filter "direction == output" {dec_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
