@@ -42,7 +42,7 @@ beside this table.
      - 97,001 (synthesis)
      - 11,155
    * - r03
-     - 01c0279
+     - 01c0279 + f147237
      - placement
      - -8.1
      - -58

@@ -1,9 +1,10 @@
 r03: window of 144 slots, decoder handshake mid-port
 ====================================================
 
-Commit 01c0279 (RTL and flow; later commits change only tests). The window
-went from 192 to 144 slots, the scan ports from 12 to 16, and the decoder
-handshake pins to the middle of the decoder port (r02).
+Commit 01c0279 with the constraint fix of f147237 (later commits change only
+tests, documents and the picture). The window went from 192 to 144 slots,
+the scan ports from 12 to 16, and the decoder handshake pins to the middle of
+the decoder port (r02).
 
 The first attempt of this run stopped in placement, as it should: the
 constraints had lost the input delay of scan_in[10] and scan_in[11] when the

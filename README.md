@@ -21,7 +21,7 @@ scan stitching, routing and a whole sign-off run are still to come.
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps | placed setup WNS -8.1 ps (limit at placement -42 ps), ideal clocks (estimate: typical-only SRAM view) | run r03, commit 01c0279 |
+| core clock at SS, 0.63 V, 100 C | 833 ps | placed setup WNS -8.1 ps (limit at placement -42 ps), ideal clocks (estimate: typical-only SRAM view) | run r03, commits 01c0279 and f147237 |
 | full-band symbol drain (`symbol_cycles`) | at most 2,000 cycles | 1,984 | bench run `workload`, commit 01c0279 |
 | read issue to decoder port, worst page (`read_latency_cycles`) | at most 6 cycles | 5 on all sixteen pages | bench run `latency`, commit 01c0279 |
 | cell count | about 50,000 planned, 100,000 ceiling | 89,290 after synthesis | run r03 |
