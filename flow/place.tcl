@@ -32,13 +32,6 @@ report_design_area
 detailed_placement
 optimize_mirroring
 
-# Repair setup
-# Only the development run repairs; the integration run judges constraints.
-if {!([info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK))} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 5
-  detailed_placement
-}
 check_placement -verbose
 
 # Check that every endpoint is constrained

@@ -18,9 +18,9 @@ module rudp_page_pair (
   logic [1:0]        read_here;
   logic [1:0][7:0]   address;
   logic [1:0][255:0] read_data;
-  logic              read_copy_late;
-  logic [1:0]        read_lane_late;
-  logic [255:0]      read_word;
+  logic [3:0]        lane_copy_late;
+  logic [3:0]        lane_late;
+  logic [3:0][59:0]  lane_tone;
 
   // Steer ports to copies
   for (genvar p = 0; p < 2; p++) begin : gen_copy
@@ -48,13 +48,24 @@ module rudp_page_pair (
   );
 
   // Select copy and lane
-  always_ff @(posedge clk) begin
-    read_copy_late <= read_copy;
-    read_lane_late <= read_lane;
+  // Each lane has its own copy and lane select flops, so that no select net
+  // runs from the bank to all 240 muxes beside the return registers.
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
+    always_ff @(posedge clk) begin
+      lane_late[lane] <= read_lane == lane;
+      lane_copy_late[lane] <= read_copy & (read_lane == lane);
+    end
+
+    assign lane_tone[lane] = lane_copy_late[lane] ? read_data[1][lane * 60 +: 60] : read_data[0][lane * 60 +: 60];
   end
 
-  assign read_word = read_copy_late ? read_data[1] : read_data[0];
-  assign read_tone = read_word[read_lane_late * 60 +: 60];
+  always_comb begin
+    read_tone = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_late[lane])
+        read_tone = lane_tone[lane];
+    end
+  end
 
   // Check copy collision
   always_ff @(posedge clk) begin

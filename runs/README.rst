@@ -51,6 +51,16 @@ beside this table.
      - not run
      - 89,290 (synthesis)
      - 10,381
+   * - r04
+     - f147237 + repair step
+     - placement
+     - -9.6
+     - -94
+     - -13.7
+     - 0
+     - not run
+     - 89,290 (synthesis)
+     - 10,381
 
 Hold before the clock tree is shown for completeness; it is repaired after
 the tree is built.
