@@ -61,6 +61,16 @@ beside this table.
      - not run
      - 89,290 (synthesis)
      - 10,381
+   * - r05
+     - 52cc015
+     - placement
+     - -36.1
+     - -1,085
+     - -13.7
+     - 0
+     - not run
+     - 88,785 (synthesis)
+     - 10,388
 
 Hold before the clock tree is shown for completeness; it is repaired after
 the tree is built.

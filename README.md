@@ -10,7 +10,7 @@ configured over AXI4-Lite.
 
 ![Placed design](runs/place.png)
 
-The picture is the placed database of run r03 (pages in blue, flops yellow,
+The picture is the placed database of run r05 (pages in blue, flops yellow,
 logic green, buffers orange, clock gates magenta, pins red on the south and
 west edges).
 
@@ -21,14 +21,14 @@ scan stitching, routing and a whole sign-off run are still to come.
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 833 ps | placed setup WNS -8.1 ps (limit at placement -42 ps), ideal clocks (estimate: typical-only SRAM view) | run r03, commits 01c0279 and f147237 |
-| full-band symbol drain (`symbol_cycles`) | at most 2,000 cycles | 1,984 | bench run `workload`, commit 01c0279 |
-| read issue to decoder port, worst page (`read_latency_cycles`) | at most 6 cycles | 5 on all sixteen pages | bench run `latency`, commit 01c0279 |
-| cell count | about 50,000 planned, 100,000 ceiling | 89,290 after synthesis | run r03 |
-| starting utilization | 48% | 48.0% | run r03, `make check-floorplan` |
-| outline | rectangle about 2:1 | 483.4 x 243.8 um die | run r03 |
-| SLVT share of cells | at most 32% | 6.5% after placement | run r03 |
-| pins | south and west only, in bus order | south 768, west 145, order as specified | `make check-floorplan`, run r03 |
+| core clock at SS, 0.63 V, 100 C | 833 ps | placed setup WNS -36.1 ps, TNS -1,085 ps (limit at placement -42 ps), ideal clocks (estimate: typical-only SRAM view) | run r05, commit 52cc015 |
+| full-band symbol drain (`symbol_cycles`) | at most 2,000 cycles | 1,984 | bench run `workload`, commit 52cc015 |
+| read issue to decoder port, worst page (`read_latency_cycles`) | at most 6 cycles | 5 on all sixteen pages | bench run `latency`, commit 52cc015 |
+| cell count | about 50,000 planned, 100,000 ceiling | 88,785 after synthesis | run r05 |
+| starting utilization | 48% | 48.0% | run r05 |
+| outline | rectangle about 2:1 | 483.4 x 243.8 um die | run r05 |
+| SLVT share of cells | at most 32% | 5.6% after placement | run r05 |
+| pins | south and west only, in bus order | south 768, west 145, order as specified | `make check-floorplan` in CI |
 | signal layers | M1 to M7, M8 and M9 power only | set in the flow; not yet routed | - |
 | static IR drop | at most 3% per rail | not measured | - |
 | setup and hold in both modes, SS and FF, with parasitics | no violation | not run (needs the routed design) | - |
@@ -60,8 +60,9 @@ Open:
 - Repetition longer than 96 LLRs per codeword, and MRUs with unequal segment
   sizes, are refused by the design (review rows X2 and X3).
 - The read latency is measured at the ports only (review row X8).
-- The worst placed path (-8.1 ps) is the copy select of the far page pair,
-  and the next RTL change duplicates that register (run r03).
+- The worst placed paths (-36.1 ps) all start at `dec_ready`, which fans
+  out to about 370 issue flops; the next RTL change cuts that fan-out
+  (run r05). The copy select path of r03 is fixed.
 - Gate-level simulation, equivalence, crossings, power and every layout
   check of `signoff` wait for the routed design; no whole `signoff` run has
   been made yet, so `signoff/pending` is empty.
