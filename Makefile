@@ -18,16 +18,26 @@ RTL := rtl/rudp_pkg.sv $(filter-out rtl/rudp_pkg.sv,$(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS := $(RTL) flow/settings.tcl flow/synth.tcl
 FLOORPLAN_INPUTS := $(FLOW)/1_synth.v flow/settings.tcl flow/floorplan.tcl flow/pins.tcl
 PDN_INPUTS := $(FLOW)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl
-PLACE_INPUTS := $(FLOW)/3_pdn.odb flow/settings.tcl flow/place.tcl constraints/rudp_func.sdc
+PLACE_INPUTS := $(FLOW)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan.tcl constraints/rudp_func.sdc
+CTS_INPUTS := $(FLOW)/4_place.odb flow/settings.tcl flow/cts.tcl constraints/rudp_func.sdc
+GRT_INPUTS := $(FLOW)/5_cts.odb flow/settings.tcl flow/grt.tcl constraints/rudp_func.sdc
+ROUTE_INPUTS := $(FLOW)/5_grt.odb flow/settings.tcl flow/route.tcl constraints/rudp_func.sdc
+FINAL_INPUTS := $(FLOW)/6_route.odb flow/settings.tcl flow/final.tcl constraints/rudp_func.sdc
+GDS_INPUTS := $(FLOW)/6_final.def flow/gds.py
 CHECK_INPUTS := $(FLOW)/4_place.odb $(FLOW)/2_floorplan.odb flow/settings.tcl flow/check_floorplan.tcl
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault ci-flow clean FORCE
-.PHONY: cases model-test bench xcheck early ci picture
+.PHONY: synth floorplan pdn place cts grt route final gds check-floorplan check-floorplan-fault ci-flow clean FORCE
+.PHONY: cases model-test bench xcheck early ci picture signoff scan-sim scan-sim-fault
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 place: $(FLOW)/4_place.odb
+cts: $(FLOW)/5_cts.odb
+grt: $(FLOW)/5_grt.odb
+route: $(FLOW)/6_route.odb
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
 
 ci-flow: check-floorplan check-floorplan-fault
 
@@ -51,6 +61,21 @@ $(SUMS)/pdn.sum: $(FLOW)/2_floorplan.odb FORCE
 $(SUMS)/place.sum: $(FLOW)/3_pdn.odb FORCE
 	$(call sum,$(PLACE_INPUTS))
 
+$(SUMS)/cts.sum: $(FLOW)/4_place.odb FORCE
+	$(call sum,$(CTS_INPUTS))
+
+$(SUMS)/grt.sum: $(FLOW)/5_cts.odb FORCE
+	$(call sum,$(GRT_INPUTS))
+
+$(SUMS)/route.sum: $(FLOW)/5_grt.odb FORCE
+	$(call sum,$(ROUTE_INPUTS))
+
+$(SUMS)/final.sum: $(FLOW)/6_route.odb FORCE
+	$(call sum,$(FINAL_INPUTS))
+
+$(SUMS)/gds.sum: $(FLOW)/6_final.odb FORCE
+	$(call sum,$(GDS_INPUTS))
+
 $(SUMS)/check.sum: $(FLOW)/4_place.odb FORCE
 	$(call sum,$(CHECK_INPUTS))
 
@@ -66,14 +91,36 @@ $(FLOW)/3_pdn.odb: $(SUMS)/pdn.sum
 $(FLOW)/4_place.odb: $(SUMS)/place.sum
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
+$(FLOW)/5_cts.odb: $(SUMS)/cts.sum
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+
+$(FLOW)/5_grt.odb: $(SUMS)/grt.sum
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/5_grt.log
+
+$(FLOW)/6_route.odb: $(SUMS)/route.sum
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+
+$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(SUMS)/final.sum
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(FLOW)/6_final.gds: $(SUMS)/gds.sum
+	klayout -zz -rd in_def=$(FLOW)/6_final.def -rd out_gds=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/6_gds.log
+
 check-floorplan: $(SUMS)/check.sum
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must fail on a page turned out of its planned orientation
-check-floorplan-fault: $(SUMS)/check.sum
-	@echo "check on a rotated page, expected to fail"
-	! CHECK_FAULT=rotated_page $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fault.log
-	grep -q '^FAIL orientation' $(LOGS)/check_floorplan_fault.log
+# The check must fail on a page turned out of its planned orientation, a
+# broken chain and an SLVT limit of 1%
+check-floorplan-fault: check-fault-rotated_page check-fault-broken_chain check-fault-slvt
+
+check-fault-rotated_page: FAULT_LINE := ^FAIL orientation
+check-fault-broken_chain: FAULT_LINE := ^FAIL scan stitching
+check-fault-slvt: FAULT_LINE := ^FAIL slvt share
+
+check-fault-%: $(SUMS)/check.sum
+	@echo "check with fault $*, expected to fail"
+	! CHECK_FAULT=$* $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_fault_$*.log 2>&1
+	grep -q '$(FAULT_LINE)' $(LOGS)/check_fault_$*.log
 
 clean:
 	rm -rf $(FLOW)
@@ -89,7 +136,7 @@ model-test:
 	python3 -m unittest -v model/test_model.py
 
 bench:
-	signoff run signoff/rudp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench -j 8
+	signoff run signoff/rudp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench -j 8
 
 xcheck:
 	tb/run_xcheck.sh
@@ -102,6 +149,20 @@ early: $(FLOW)/4_place.odb
 
 ci:
 	tests/run_ci.sh
+
+# Flush every scan chain of the final netlist
+scan-sim: $(FLOW)/6_final.v
+	SCAN_NETLIST=$(FLOW)/6_final.v SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt tb/run_scan.sh
+
+# The flush must fail on a chain one flop shorter than listed
+scan-sim-fault: $(FLOW)/6_final.v
+	! SCAN_FAULT=short_chain SCAN_NETLIST=$(FLOW)/6_final.v SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt \
+	  tb/run_scan.sh > build/scan_fault.log 2>&1
+	grep -q 'FAIL' build/scan_fault.log
+
+# Rebuild to GDS, then run the command and the project's own checks
+signoff: $(FLOW)/6_final.gds
+	FLOW=$(FLOW) tests/run_signoff.sh
 
 # Layout picture of the placed design
 

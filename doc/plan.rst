@@ -60,11 +60,22 @@ tester.
      - ``scan_en`` = 1, ``test_mode`` = 1
 
 Every flip-flop is a scan flip-flop in sixteen chains of at most 1,000
-flops, fourteen on ``clk`` and two on ``axi_aclk``. The first full-size
-synthesis has about 11,400 core and 900 AXI flops, so fourteen core chains
-hold about 820 flops each. No chain mixes the two clocks or ends
-on a synchronizer's first stage. The test enable of every clock gate is
-``scan_en``.
+flops, fourteen on ``clk`` and two on ``axi_aclk``. Synthesis gives 11,084
+core and 879 AXI flops, so the core chains hold 791 or 792 flops and the AXI
+chains 439 and 440. No chain mixes the two clocks or ends on a synchronizer's
+first stage. The test enable of every clock gate is ``scan_en``.
+
+Synthesis maps every flop to ``DFFHQNx1``, and the flow rebuilds each one as
+``SDFHx1`` under its own name before global placement (the kit's scan
+replacement is not usable on ASAP7). The scan flop has only an inverted
+output, so each stage inverts the shifted data. After global placement the
+flops of each clock are cut by height into one stripe per chain. A chain runs
+east through the lower half of its stripe and back west through the upper
+half, so both of its ends lie near the scan pins on the west edge. This
+matters because the scan pins keep half-period budgets in functional mode,
+and the scan input of every flop is timed there too. The flow writes the chain
+order to ``reports/scan_chains.txt``, which the scan shift simulation and the
+layout check read.
 
 Minimum reset lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``axi_aclk``
 cycles for ``axi_aresetn``. The core figure covers the two synchronizer

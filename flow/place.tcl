@@ -6,12 +6,16 @@ read_constraints $func_sdc
 
 # Free the scan and test pins
 # Under case analysis the resizer leaves their nets alone, though they reach
-# every clock gate and reset, so they are buffered and repaired as ordinary
-# inputs. The constraints are read again for the reports.
+# every flop, clock gate and reset, so they are buffered and repaired as
+# ordinary inputs. Both pins are constant in every signed-off mode, so their
+# paths are false here, and repair leaves them alone. The constraints are read
+# again for the reports.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
 
-# Buffer ports
-buffer_ports
+# Replace the flops by scan flops
+source flow/scan.tcl
+scan_swap
 
 # Place globally
 # The integration run places without timing feedback, which takes a fifth of
@@ -21,6 +25,10 @@ if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK)} {
 } else {
   global_placement -timing_driven -density $place_density
 }
+
+# Stitch the chains and buffer the ports
+scan_stitch $reports/scan_chains.txt
+buffer_ports
 estimate_parasitics -placement
 report_worst_slack -max > $reports/global_place_slack.rpt
 
@@ -75,6 +83,7 @@ if {[dict get $counts SL] > $slvt_share_limit * $total} {
 global_connect
 
 write_db $build/4_place.odb
+write_verilog $build/4_place.v
 
 # Estimate congestion
 utl::teeFileBegin $reports/place_congestion.rpt

@@ -120,6 +120,11 @@ proc open_checkpoint {checkpoint} {
     set_dont_use [get_lib_cells */$pattern]
   }
 
+  # Let repair size the scan flops once they are in
+  if {[file extension $checkpoint] ne ".v"} {
+    unset_dont_use [get_lib_cells */SDFH*]
+  }
+
   # Set wire parasitics
   # The platform gives M8 and M9 no resistance, which stops the IR drop
   # analysis, so they take the extraction rules' values.

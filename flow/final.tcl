@@ -1,0 +1,33 @@
+# Final database and reports
+
+source flow/settings.tcl
+open_checkpoint $build/6_route.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+# Extract parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+# Report timing on the extracted layout
+report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew cap fanout} \
+  -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $reports/final_hold_fast.rpt
+report_checks -path_delay min -group_path_count 10 -corner slow -digits 1 > $reports/final_hold_slow.rpt
+report_tns > $reports/final_tns.rpt
+report_worst_slack -max >> $reports/final_tns.rpt
+report_worst_slack -min >> $reports/final_tns.rpt
+report_clock_skew > $reports/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+utl::teeFileBegin $reports/final_area.rpt
+report_design_area
+utl::teeFileEnd
+
+# Write the views
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v

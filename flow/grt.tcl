@@ -1,0 +1,52 @@
+# Global route
+
+source flow/settings.tcl
+open_checkpoint $build/5_cts.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+# Free the scan and test pins as in placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+
+# Reduce layer capacity
+# Lower layers lose more, since pin access and the rails crowd them.
+foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_tns > $reports/grt_before_repair.rpt
+report_worst_slack -max >> $reports/grt_before_repair.rpt
+report_worst_slack -min >> $reports/grt_before_repair.rpt
+
+# Repair on the routed estimate
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+estimate_parasitics -global_routing
+
+# Repair antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+# Report timing on the global routes
+read_constraints $func_sdc
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew cap fanout} \
+  -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 > $reports/grt_hold_fast.rpt
+report_tns > $reports/grt_tns.rpt
+report_worst_slack -max >> $reports/grt_tns.rpt
+report_worst_slack -min >> $reports/grt_tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+utl::teeFileBegin $reports/grt_area.rpt
+report_design_area
+utl::teeFileEnd
+
+write_db $build/5_grt.odb
