@@ -316,6 +316,18 @@ every port register must arrive within 5% of the period (about 40 ps) of that
 mean, so port registers get no useful skew. Only the page clock pins are moved
 onto early branches, by the amount that their hold budget needs.
 
+The flow builds the tree in three steps. The page clock pins are taken off
+the clock before the tree is built, because the tree builder gives macros a
+tree of their own, and that tree clocked the pages up to 120 ps after the
+flops that drive them (3,952 page inputs then missed hold, by up to 201 ps at
+the fast corner). Hung on the nearest register leaf instead, the pages still
+arrived 14 to 116 ps late, behind their long leaf wires. Each page therefore
+gets a branch of its own from an ungated tree net that is early enough, with
+delay buffers added until the page arrives 60 ps ahead of the mean register
+arrival at the slow corner. Then ``axi_aclk``, whose tree is about half as
+deep, gets a chain of buffers at its root until its mean arrival is within
+12 ps of the core clock's at the slow corner.
+
 Budgets
 -------
 

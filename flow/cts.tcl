@@ -3,9 +3,13 @@
 source flow/settings.tcl
 open_checkpoint $build/4_place.odb
 read_constraints $func_sdc
-# Free the scan and test pins as in placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+# Free the scan enable
+# Its net reaches every flop, so it is buffered and repaired as an ordinary
+# input. It is constant in every signed-off mode, so its paths are false here.
+# test_mode stays held, since timing the reset bypass at the core period
+# gave false failures of up to 967 ps on every reset and clock gate enable.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 # Estimate clock wires on M5
 # The platform's clock wire estimate is M1-like, about three times M5's
@@ -41,38 +45,161 @@ detailed_placement
 # Time with the tree
 set ::clock_tree_built 1
 read_constraints $func_sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Balance the leaves
+# The tree builder left gated groups up to 110 ps apart, and the ungated
+# registers about 60 ps ahead of the gated ones. Delay buffers go first ahead
+# of each clock gate, so that its enable keeps its time, and then ahead of
+# each net that drives registers, until the mean arrival of each group is
+# within half a buffer of the 90th percentile of the leaf means at the slow
+# corner.
+set leaf_step 24.0
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+proc spread {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [expr {[dict get $corners slow] * 1e12}]
+  }
+  set times [lsort -real $times]
+  set count [llength $times]
+  return [format "%s slow min %.1f p5 %.1f mean %.1f p95 %.1f max %.1f" $clock [lindex $times 0] \
+    [lindex $times [expr {$count / 20}]] [expr {[dict get $means slow] * 1e12}] \
+    [lindex $times [expr {$count * 19 / 20}]] [lindex $times end]]
+}
+proc clock_driver {net gates} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !$gates || [string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+proc delay_ahead {inst count prefix} {
+  global block delay_master
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  $input disconnect
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $delay_master "${prefix}_$stage"]
+    set next [odb::dbNet_create $block "${prefix}_net_$stage"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  $input connect $net
+}
+proc balance_groups {clock gates} {
+  global leaf_step
+  lassign [::clock_arrival::measure $clock] name pins means
+  array set times {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set time [expr {[dict get $corners slow] * 1e12}]
+    set leaf [clock_driver [[$inst findITerm CLK] getNet] 0]
+    lappend leaf_times([$leaf getName]) $time
+    set group [clock_driver [[$inst findITerm CLK] getNet] $gates]
+    if {$group ne ""} {
+      lappend times([$group getName]) $time
+    }
+  }
+  set means {}
+  foreach leaf [array names leaf_times] {
+    lappend means [expr {[tcl::mathop::+ {*}$leaf_times($leaf)] / [llength $leaf_times($leaf)]}]
+  }
+  set target [lindex [lsort -real $means] [expr {[llength $means] * 9 / 10}]]
+  set added 0
+  foreach group [array names times] {
+    set mean [expr {[tcl::mathop::+ {*}$times($group)] / [llength $times($group)]}]
+    set count [expr {int(($target - $mean + $leaf_step / 2) / $leaf_step)}]
+    if {$count > 0} {
+      delay_ahead [[ord::get_db_block] findInst $group] $count "${clock}_[expr {$gates ? "gate" : "leaf"}]_delay_$added"
+      incr added $count
+    }
+  }
+  puts [format "leaves: %s, %d %s, target %.1f ps, %d delay buffers" $clock [array size times] \
+    [expr {$gates ? "gates" : "leaf drivers"}] $target $added]
+}
+foreach clock {clk axi_aclk} {
+  puts "leaves: before, [spread $clock]"
+  balance_groups $clock 1
+}
+detailed_placement
+estimate_parasitics -placement
+foreach clock {clk axi_aclk} {
+  puts "leaves: gates balanced, [spread $clock]"
+  balance_groups $clock 0
+}
+detailed_placement
+estimate_parasitics -placement
+foreach clock {clk axi_aclk} {
+  puts "leaves: after, [spread $clock]"
+}
+
 # Clock the pages early
-# Each page takes its clock through a buffer of its own from a tree net,
-# chosen so that the page arrives page_lead ahead of the mean register arrival
-# at the slow corner. The lead covers the SRAM's hold time with the 10% derate
-# of its typical-only view. The buffer and its wire add a delay that is only
-# known once placed, so each page is moved to another net until it lands
-# within page_tolerance of its target.
+# Each page gets a branch of its own from the nearest ungated tree net that
+# arrives at least 150 ps ahead of its target: a buffer at the tap, a feed
+# that the clock repair buffers, a buffer at the page's clock pin, and delay
+# buffers ahead of that one until the page arrives page_lead ahead of the
+# mean register arrival at the slow corner. The lead covers the SRAM's hold
+# time with the 10% derate of its typical-only view. A gated net would stop
+# the page with its gate, so only ungated nets are taps.
 set page_lead 60.0
-set page_tolerance 12.0
+set page_step 24.0
 set page_buffer BUFx4_ASAP7_75t_$primary_vt
+set page_master [[ord::get_db] findMaster $page_buffer]
 proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $times clk slow]} {
-    return ""
+    error "no clk arrival at [get_full_name $pin]"
   }
   return [expr {[dict get $times clk slow] * 1e12}]
 }
-proc nearest_tap {taps want x y} {
-  set best ""
-  foreach tap $taps {
-    lassign $tap net time tap_x tap_y
-    set cost [expr {abs($time - $want) + 0.5 * [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
     }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return $best
+}
+proc page_stage {name input x y} {
+  global block page_master
+  set buffer [odb::dbInst_create $block $page_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 lassign [::clock_arrival::measure clk] name pins means
 set target [expr {[dict get $means slow] * 1e12 - $page_lead}]
@@ -82,50 +209,66 @@ foreach inst [$block getInsts] {
     continue
   }
   set output [$inst findITerm Y]
-  set time [slow_arrival [get_pins [$inst getName]/Y]]
-  if {$time ne ""} {
-    lappend taps [list [$output getNet] $time {*}[lrange [$output getAvgXY] 1 2]]
+  if {[ungated [$output getNet]] eq "clk" && [slow_arrival [get_pins [$inst getName]/Y]] < $target - 150} {
+    lappend taps [list [$output getNet] {*}[lrange [$output getAvgXY] 1 2]]
   }
 }
-set page_master [[ord::get_db] findMaster $page_buffer]
+if {![llength $taps]} {
+  error "no ungated clock net arrives 150 ps ahead of the pages' target"
+}
 foreach iterm $page_pins {
   lassign [$iterm getAvgXY] ok x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
   set name [[$iterm getInst] getName]
-  set tap [nearest_tap $taps [expr {$target - 40}] $x $y]
-  set buffer [odb::dbInst_create $block $page_master "${name}_clock_buffer"]
-  set net [odb::dbNet_create $block "${name}_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $tap 0]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {$x - 2000}] $y
-  $buffer setPlacementStatus PLACED
-  set page_tap($name) $tap
+  lassign $best net tap_x tap_y
+  set feed [page_stage "${name}_clock_tap" $net $tap_x $tap_y]
+  set page_feed($name) $feed
+  set page_x($name) [expr {$x - 2000}]
+  set page_y($name) $y
+  set page_delays($name) 0
+  $iterm connect [page_stage "${name}_clock_pin" $feed $page_x($name) $y]
 }
-detailed_placement
 estimate_parasitics -placement
-for {set round 0} {$round < 4} {incr round} {
-  set moved 0
+repair_clock_nets
+detailed_placement
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
   foreach iterm $page_pins {
     set name [[$iterm getInst] getName]
     set error [expr {[slow_arrival [get_pins $name/clk]] - $target}]
-    puts [format "page clock: %s from %s, %+.1f ps" $name [[lindex $page_tap($name) 0] getName] $error]
-    if {abs($error) <= $page_tolerance} {
+    set count [expr {int((-$error - $page_step / 4) / $page_step)}]
+    puts [format "page clock: %s %+.1f ps, %d delay buffers, adding %d" $name $error \
+      $page_delays($name) [expr {max($count, 0)}]]
+    if {$count < 1} {
       continue
     }
-    lassign [$iterm getAvgXY] ok x y
-    set tap [nearest_tap $taps [expr {[lindex $page_tap($name) 1] - $error}] $x $y]
-    set input [[[ord::get_db_block] findInst "${name}_clock_buffer"] findITerm A]
-    $input disconnect
-    $input connect [lindex $tap 0]
-    set page_tap($name) $tap
-    incr moved
+
+    # Add delay buffers ahead of the pin buffer
+    set pin_input [[$block findInst "${name}_clock_pin"] findITerm A]
+    set net [$pin_input getNet]
+    $pin_input disconnect
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set net [page_stage "${name}_clock_delay_$page_delays($name)" $net $page_x($name) $page_y($name)]
+      incr page_delays($name)
+    }
+    $pin_input connect $net
+    incr changed
   }
-  if {!$moved} {
+  if {!$changed} {
     break
   }
-  estimate_parasitics -placement
+  detailed_placement
 }
+estimate_parasitics -placement
 
 # Report the insertion delay of each clock
 proc report_insertion {file} {
@@ -171,7 +314,7 @@ if {$core_latency > $axi_latency} {
 }
 set gap [expr {abs($core_latency - $axi_latency)}]
 set cts_delay_buffer BUFx4_ASAP7_75t_$primary_vt
-set cts_balance_tolerance 8.0
+set cts_balance_tolerance 12.0
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $cts_delay_buffer]
 set root_net [[$block findBTerm $shallow] getNet]
@@ -207,15 +350,16 @@ report_insertion $reports/cts_insertion.txt
 # Read the constraints again
 # Port budgets follow the mean arrival, which the balance moved.
 read_constraints $func_sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 write_db $build/5_1_tree.odb
 report_worst_slack -max > $reports/cts_before_repair.rpt
 report_worst_slack -min >> $reports/cts_before_repair.rpt
 report_tns >> $reports/cts_before_repair.rpt
 
-# Repair setup, then hold
+# Repair slew and capacitance, then setup, then hold
+repair_design
 set setup_margin 5
 set hold_margin 12
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -5,6 +5,12 @@ open_checkpoint $build/6_route.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
+# Write the views
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
 # Extract parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -27,7 +33,3 @@ utl::teeFileBegin $reports/final_area.rpt
 report_design_area
 utl::teeFileEnd
 
-# Write the views
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v

@@ -4,9 +4,13 @@ source flow/settings.tcl
 open_checkpoint $build/5_cts.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
-# Free the scan and test pins as in placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+# Free the scan enable
+# Its net reaches every flop, so it is buffered and repaired as an ordinary
+# input. It is constant in every signed-off mode, so its paths are false here.
+# test_mode stays held, since timing the reset bypass at the core period
+# gave false failures of up to 967 ps on every reset and clock gate enable.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 # Reduce layer capacity
 # Lower layers lose more, since pin access and the rails crowd them.
