@@ -26,12 +26,14 @@ report_worst_slack -max >> $reports/grt_before_repair.rpt
 report_worst_slack -min >> $reports/grt_before_repair.rpt
 
 # Repair on the routed estimate
-global_route -start_incremental
+# The incremental router stopped with an edge usage of 65535 (GRT-0229)
+# during repair, so the design is repaired, legalized and routed again whole,
+# which takes half a minute.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 # Repair antennas

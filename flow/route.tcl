@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 
 # Route in detail
-set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+set route_args [list \
   -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
