@@ -174,6 +174,8 @@ Ports
      - 16
      - \-
      - Scan chains 0 to 13 are clocked by ``clk``, 14 and 15 by ``axi_aclk``.
+       Each chain holds at most 1,000 flops, and each stage inverts the
+       shifted bit, so a chain of odd length inverts.
 
 The ``dec_*`` outputs other than ``dec_valid`` are undefined while
 ``dec_valid`` is low. AXI4-Lite signals are ``s_axi_awvalid``,
