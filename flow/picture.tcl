@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match TAPCELL* $name]} {
     set kind tap
+  } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+    continue
   } elseif {[regexp {^(DFF|SDF)} $name]} {
     set kind flop
   } elseif {[regexp {^(BUF|HB)} $name]} {
