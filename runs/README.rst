@@ -72,5 +72,19 @@ beside this table.
      - 88,785 (synthesis)
      - 10,388
 
+   * - r06
+     - 52cc015 RTL, 120828f flow
+     - GDS, whole sign-off run
+     - -30.5 (extracted)
+     - -199
+     - -17.4 (extracted)
+     - 0
+     - 0 router, DRC clean
+     - 107,450 placed
+     - 13,108
+
+From r06 on, the figures come from the whole ``signoff`` run on the routed
+database, with propagated clocks and extracted parasitics.
+
 Hold before the clock tree is shown for completeness; it is repaired after
 the tree is built.

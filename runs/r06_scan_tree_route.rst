@@ -99,3 +99,50 @@ control logic in the south band.
      - -458
      - -2.2
      - 13,569
+
+Detailed route and sign-off
+---------------------------
+
+Detailed routing converged in eight iterations (25,997, 3,402, 2,212, then
+down to 0 violations). The GDS merge found every cell, the pages' cells left
+empty since the kit ships them without layout. The whole ``signoff`` run
+(``--record``, 25 minutes at 12 jobs) gave:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.030464 ns, 22 of 27994 endpoints miss, by 0.1991 ns in all
+                 hold/func/FF: -0.017415 ns, 15 of 27994 endpoints miss, by 0.06523 ns in all
+   FAIL  clocks  slew/func/TT: 67.433 ps (at most 60), 11 of 11963 pins over
+   FAIL  ir      drop/VDD: 3.464 % (at most 3); drop/VSS: 3.0856 %
+   FAIL  structure  constant outputs s_axi_bresp[0], s_axi_rresp[0]
+   FAIL  crossings  10544 crossings with no [[crossing]] entry (clk to axi_aclk)
+   PASS  bench, coverage, mutants, gatesim, size, equiv, rtl, placement,
+         macros, grid, routing, power, drc, lvs, corners, parasitics,
+         electrical, sdc, constrained, exceptions, goals
+
+The last two were configuration: the AXI4-Lite responses of the block are
+OKAY or SLVERR, so bit 0 is constant, and the two clocks are related by
+construction. With an ``[[allow]]`` entry and ``related_clocks`` both pass in
+a run of their own (``--only structure,crossings``). The other misses stand
+in ``signoff/pending``.
+
+Extraction changed the picture from global route. The writer gate enables
+came back within the limit, and the worst setup paths are now in the
+finisher, from ``u_finisher.rotate_select[35]`` (a fan-out of 81 behind two
+buffers) to ``update_llr``, launched at 529 ps and captured at 442 ps. The
+leaf balance was computed on placement estimates, so the routed tree has
+87 ps of skew there. The hold misses are scan links from the lanes of
+segment 0 to ``u_writer_g1.in_tone`` across a page column.
+
+The project's own checks on the final layout all passed: the scan shift test
+(16 chains, 83 s) and its planted fault, the layout check (utilization 48.00%
+at the floorplan and 50.77% now, SLVT 5.9%, pins, 11,979 scan links of which
+5,367 pass buffers), the four-state check and the read latency table (5
+cycles on all sixteen pages).
+
+Not run: ``make signoff`` as one command (its steps were run one by one),
+and DRC on the 980 windows that the deck did not draw.
+
+The next run takes the balance after global route, with routed estimates,
+a lower hold margin for scan links, thicker straps over the page columns,
+and ``test_mode`` held in placement as in the later stages.

@@ -2,6 +2,10 @@ include = "signoff/rudp.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk and axi_aclk come from one PLL with coincident rising edges, and the
+# constraints time every path between them as synchronous
+related_clocks = [["clk", "axi_aclk"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -36,3 +40,8 @@ scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "in test mode the reset pins bypass the synchronizers and the tester holds them steady during shift"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so bit 0 of every AXI4-Lite response is 0"
