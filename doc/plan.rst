@@ -321,7 +321,12 @@ the clock before the tree is built, because the tree builder gives macros a
 tree of their own, and that tree clocked the pages up to 120 ps after the
 flops that drive them (3,952 page inputs then missed hold, by up to 201 ps at
 the fast corner). Hung on the nearest register leaf instead, the pages still
-arrived 14 to 116 ps late, behind their long leaf wires. Each page therefore
+arrived 14 to 116 ps late, behind their long leaf wires. The stock tree also
+left its gated groups up to 110 ps apart, so delay buffers go ahead of each
+clock gate and then ahead of each leaf driver until every group is within
+half a buffer of the 90th percentile of the leaf means (about 720 buffers,
+which bring ``clk`` from 434 to 550 ps down to 516 to 550 ps at the slow
+corner in run r06). Each page therefore
 gets a branch of its own from an ungated tree net that is early enough, with
 delay buffers added until the page arrives 60 ps ahead of the mean register
 arrival at the slow corner. Then ``axi_aclk``, whose tree is about half as
