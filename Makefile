@@ -38,7 +38,7 @@ READBACK_INPUTS := $(VIEW_FILES) flow/settings.tcl flow/views_check.tcl flow/vie
 .PHONY: synth floorplan pdn place cts grt route eco final gds views views-fault
 .PHONY: check-floorplan check-floorplan-fault ci-flow clean FORCE
 .PHONY: cases repetition-table model-test bench xcheck early ci picture signoff scan-sim scan-sim-fault
-.PHONY: latency latency-fault macro-record
+.PHONY: latency latency-fault macro-record hold-count
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -255,6 +255,10 @@ latency-fault:
 # Rebuild to GDS, then run the command and the project's own checks
 signoff: $(FLOW)/6_final.gds
 	FLOW=$(FLOW) tests/run_signoff.sh
+
+# Count the hold buffers in a database (COUNT_DB, the final one by default)
+hold-count:
+	$(OPENROAD) flow/hold_count.tcl
 
 # Record the pages as placed
 macro-record: $(FLOW)/6_final.odb

@@ -98,10 +98,10 @@ beside this table.
      - not run
      - 88,967 (synthesis)
      - 13,495
-     - 5,488 tree
+     - 5,488 tree (tool's count)
    * - r08
      - 9eb260d (RTL of b639810)
-     - GDS, two ECO passes, ``make signoff``
+     - GDS, ECO stage run twice on the routed database, ``make signoff``
      - +0.3 (extracted)
      - 0
      - +1.0 (extracted)
@@ -109,10 +109,17 @@ beside this table.
      - 0 router, DRC clean
      - 103,776 placed
      - 13,066
-     - 4,172 tree, 294 global route, 10 ECO
+     - 6,807 tree, 7,700 global route, 7,765 final (7.5% of cells)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.
 
 Hold before the clock tree is shown for completeness; it is repaired after
 the tree is built.
+
+Hold buffers are counted in each stage's database (``make hold-count``), as
+the running total of cells that hold repair inserted. The count that
+``repair_timing`` prints (RSZ-0032) equalled it in r06 but was lower from r08
+on (4,172 at the tree and 294 at global route for r08, against 6,807 and 893
+in the database). r07's database was not kept, so its column gives the
+printed count.

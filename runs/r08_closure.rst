@@ -59,10 +59,14 @@ Clock tree
      - not measured
      - 1,316 of 11,983
      - 1,268 of 12,439
-   * - hold buffers (tree, global route)
+   * - hold buffers (tree, global route), as printed
      - 15,007, 975
      - 5,488, not reached
      - 4,172, 294
+   * - hold buffers in the database (tree, global route)
+     - 15,007, 15,982
+     - not kept
+     - 6,807, 7,700
 
 Only the ``axi_aclk`` registers behind a buffer 50 um away (9 and 13
 registers) and a few single registers got a leaf buffer of their own. The
