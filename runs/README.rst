@@ -110,6 +110,17 @@ beside this table.
      - 103,776 placed
      - 13,066
      - 6,807 tree, 7,700 global route, 7,765 final (7.5% of cells)
+   * - r10
+     - b9fef91 on branch ``x2flow`` (RTL with the repetition store)
+     - global route, stopped by plan
+     - -46.4
+     - -2,007
+     - -12.1
+     - 0
+     - not run
+     - 89,277 (synthesis)
+     - 10,372 (synthesis)
+     - 6,898 tree, 7,433 global route
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

@@ -1,0 +1,93 @@
+r10: the repetition store in the frozen outline, to global route
+=================================================================
+
+Run r10 took the RTL with the whole-codeword repetition store (review row
+X2) and the unequal-subblock MRUs (review row X3) through placement, the
+clock tree and global route, to judge the seventeenth SRAM macro in the
+frozen outline. It ran on the branch ``x2flow`` at commit b9fef91, which
+merges the store RTL (branch ``x2merge``, bench, coverage and mutants passed
+there) with a floorplan that places the store. It was stopped after global
+route by plan, and nothing from it is on the main line's layout.
+
+Floorplan
+---------
+
+The store (``u_finisher.u_store.u_sram``) stands on the lower macro row in
+the centre gap, one column gap east of the segment 1 column, at (201.15,
+43.20) um and mirrored (``MY``) so that its pins face the finisher logic in
+the rest of the gap. The floorplan stops on any other macro that is not a
+page of a pair. Its guard against an overfilled core counts the cells and
+the sixteen pages for which the outline was frozen; the store is reported
+on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r08 (sixteen pages)
+     - r10 (with the store)
+   * - cells after synthesis
+     - 92,905
+     - 89,277
+   * - standard-cell area after synthesis (um2)
+     - 10,850
+     - 10,372
+   * - starting utilization, all macros
+     - 48.40%
+     - 50.42%
+   * - placement WNS / TNS (ps, ideal clocks)
+     - -102.8 / -15,453
+     - -123.7 / -26,080
+   * - clock tree WNS after repair (ps)
+     - -16.3
+     - -49.9 (325 endpoints)
+   * - hold buffers in the database, tree / global route
+     - 6,807 / 7,700
+     - 6,898 / 7,433
+   * - ``clk`` at SS after global route, min / mean / max (ps)
+     - 507 / 549 / 580 (final)
+     - 567 / 589 / 647
+   * - global route overflow
+     - 0
+     - 0 (M2 19.1%, M3 22.7%, M4 15.5%)
+   * - global route WNS / TNS after repair (ps)
+     - +4.0 / 0
+     - -46.4 / -2,007
+
+The layout check's utilization verdict counts every macro against the
+specified 48% +- 0.5, so it fails at 50.42% on this design. The starting
+utilization of the specification was set for the sixteen pages; with the
+store inside the frozen die it cannot hold.
+
+Paths
+-----
+
+After global route the worst paths are no longer inside one clock:
+
+::
+
+    Startpoint u_regs.gen_ppdu[0].word[19] (axi_aclk, arrives 645.1 ps)
+    place10936/Y  BUFx10  78 loads  75.1 fF
+    _132487_/Y    OA211x2           264.8 ps (wire across the centre gap)
+    Endpoint   u_seq.work[15] (clk, arrives 544.0 ps)        slack -46.4 ps
+
+The PPDU configuration registers in ``u_regs`` are clocked by ``axi_aclk``
+about 100 ps after the ``clk`` registers of the sequencer that read them,
+and their decode fans out to 78 loads across the gap, where the store now
+pushes the sequencer east. At the clock tree the worst path was
+``dec_ready`` to ``u_agen_g3.read_enable_s1`` (-52.0 ps), 69 ps of wire to
+the east end of the die into a register 71 ps ahead of the mean arrival,
+and the gated ``axi_aclk`` writes of the descriptor words (-46.2 ps, the
+gates clocked 155 ps before the mean).
+
+Next
+----
+
+Before this design is routed, the ``axi_aclk`` tree must be balanced to the
+``clk`` mean rather than to its own, the PPDU configuration decode must be
+registered or cloned near the sequencer, and ``dec_ready`` needs a copy per
+address generator placed near it. The starting utilization target must be
+restated for seventeen macros. None of this was run.
+
+The picture ``r10_store_grt.png`` shows the global-routed design (pages and
+store in blue).
