@@ -38,20 +38,20 @@ on top.
    * - placement WNS / TNS (ps, ideal clocks)
      - -102.8 / -15,453
      - -123.7 / -26,080
-   * - clock tree WNS after repair (ps)
-     - -16.3
-     - -49.9 (325 endpoints)
+   * - clock tree WNS / TNS after repair (ps)
+     - -14.6 / -261
+     - -52.0 / -2,339
    * - hold buffers in the database, tree / global route
      - 6,807 / 7,700
      - 6,898 / 7,433
    * - ``clk`` at SS after global route, min / mean / max (ps)
-     - 507 / 549 / 580 (final)
+     - 580 / 610 / 634
      - 567 / 589 / 647
    * - global route overflow
      - 0
      - 0 (M2 19.1%, M3 22.7%, M4 15.5%)
    * - global route WNS / TNS after repair (ps)
-     - +4.0 / 0
+     - -13.2 / -47
      - -46.4 / -2,007
 
 The layout check's utilization verdict counts every macro against the
@@ -71,10 +71,12 @@ After global route the worst paths are no longer inside one clock:
     _132487_/Y    OA211x2           264.8 ps (wire across the centre gap)
     Endpoint   u_seq.work[15] (clk, arrives 544.0 ps)        slack -46.4 ps
 
-The PPDU configuration registers in ``u_regs`` are clocked by ``axi_aclk``
-about 100 ps after the ``clk`` registers of the sequencer that read them,
-and their decode fans out to 78 loads across the gap, where the store now
-pushes the sequencer east. At the clock tree the worst path was
+The two clocks are balanced to within 10 ps of each other's mean (589 and
+599 ps at SS after global route), but the launching ``axi_aclk`` register
+arrives at 645 ps with the late derate and the capturing ``clk`` register,
+one of the earliest of its tree, at 544 ps with the early derate. The
+decode of the PPDU configuration then fans out to 78 loads across the
+centre gap, where the store pushes the sequencer east. At the clock tree the worst path was
 ``dec_ready`` to ``u_agen_g3.read_enable_s1`` (-52.0 ps), 69 ps of wire to
 the east end of the die into a register 71 ps ahead of the mean arrival,
 and the gated ``axi_aclk`` writes of the descriptor words (-46.2 ps, the
@@ -83,9 +85,9 @@ gates clocked 155 ps before the mean).
 Next
 ----
 
-Before this design is routed, the ``axi_aclk`` tree must be balanced to the
-``clk`` mean rather than to its own, the PPDU configuration decode must be
-registered or cloned near the sequencer, and ``dec_ready`` needs a copy per
+Before this design is routed, the PPDU configuration decode must be cloned
+near the sequencer or taken a cycle earlier, the early ``clk`` leaves of the
+sequencer must be brought to the mean, and ``dec_ready`` needs a copy per
 address generator placed near it. The starting utilization target must be
 restated for seventeen macros. None of this was run.
 
