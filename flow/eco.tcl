@@ -206,6 +206,15 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+
+# Route the swapped cells' nets again before sizing
+# The incremental router rips up the global route of every net whose cell
+# was swapped and routes it only when the session ends. In the clean run of
+# r09 the repair then estimated such a net from its torn route and stopped
+# (RSZ-0074, a route to 1 of 5 pins), so the session is closed and opened
+# again. The detailed wires of those nets stay, since the pins did not move.
+global_route -end_incremental
+global_route -start_incremental
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 }
