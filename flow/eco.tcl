@@ -207,18 +207,30 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Route the swapped cells' nets again before sizing
-# The incremental router rips up the global route of every net whose cell
-# was swapped and routes it only when the session ends. In the clean run of
-# r09 the repair then estimated such a net from its torn route and stopped
-# (RSZ-0074, a route to 1 of 5 pins), so the session is closed and opened
-# again. The detailed wires of those nets stay, since the pins did not move.
-global_route -end_incremental
-global_route -start_incremental
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+# Repair, keeping away from nets without a whole global route
+# The repair builds a net's buffer tree from its global route. On the
+# routed database of r09 one net (net9019, a route to 1 of its 5 pins)
+# stopped the repair with RSZ-0074, so each such net is set dont_touch and
+# the repair is run again from where it stopped.
+proc repair_around_torn_routes {args} {
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt >= 10 || ![regexp {RSZ-0074.*and net '([^']+)'} "$log $message" -> name]} {
+      error "eco: repair_timing $args failed: $message"
+    }
+    puts "eco: $name has no whole global route, set dont_touch"
+    set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
+  }
 }
-repair_timing -hold -hold_margin 2
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_around_torn_routes -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+}
+repair_around_torn_routes -hold -hold_margin 2
 
 # Find new, resized and removed cells
 set changed {}
