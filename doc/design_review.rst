@@ -158,11 +158,11 @@ README.
        L - s_c. The table is generated into the Interface specification. The
        plan now holds whole codewords in a store macro beside the finisher,
        since the free page words 245 to 255 have no free port cycle and no
-       240-bit return path. The store is built in RTL on the branch
-       ``x2store`` (a seventeenth page beside the finisher, 85,148 cells
-       without the X3 change), with its model, cases and bench runs; it is
-       not in the layout, and the flow does not yet place a seventeenth
-       macro. Until it joins, the refusal stands.
+       240-bit return path. The store is built in RTL with its model,
+       cases and bench runs, merged with the X3 change on the branch
+       ``x2merge`` (89,277 cells), and placed in the frozen outline on the
+       branch ``x2flow``, which run r10 took to global route. It is not
+       routed or signed off, so the layout's refusal stands.
      - run ``axi`` (refusal above 96); model tests and the cases
        ``rep_psdu28`` and ``rep_worst`` for the model only; listed as open in
        the README
