@@ -14,13 +14,18 @@ The picture is the final database of run r08 (pages in blue, flops yellow,
 logic green, buffers orange, clock gates magenta, pins red on the south and
 west edges).
 
-The design is **signed off**: the whole `signoff` run on run r08, after its
-second ECO pass and with an empty `signoff/pending`, ended in SIGNOFF PASS
-for `rudp`. `make signoff` ran before it on the same database as one
-command: all of the project's own checks passed, and its `signoff` run
-failed only on a pending row for a slew miss that the second ECO had
-cleared, so the row was removed and the `signoff` run repeated. Neither run
-started from an empty `build/`.
+The design is **signed off on run r08**: the whole `signoff` run on r08's
+final database, after its ECO stage and with an empty `signoff/pending`,
+ended in SIGNOFF PASS for `rudp`, and so did `signoff run signoff/rudp.toml
+--release` on the same database at commit 0cde36f (29 checks passed, none
+open). `make signoff` ran on that database as one command, and all of the
+project's own checks passed. The layout is **not** yet rebuilt from a clean
+checkout: run r09, `make signoff` in a fresh clone with an empty `build/`,
+did not end in SIGNOFF PASS. Its ECO stage stopped on a torn global route
+(RSZ-0074) after 2 hours 35 minutes. With the ECO stage changed and the run
+resumed, the repair left setup 5.6 ps short before the changed nets were
+routed, and the run was stopped while it routed them
+(`runs/r09_clean_checkout.rst`).
 
 ## Targets and results
 
@@ -60,10 +65,13 @@ gives the tree, the routing and the ECO.
 
 ## Release 1.0
 
-Release 1.0 is the state of this repository at the commit that carries
-this note, with run r08 as its layout, signed off by the whole `signoff`
-run. `signoff run signoff/rudp.toml --release` has not been run. The deliverables and
-how you build each:
+Release 1.0 is commit 0cde36f (tag `v1.0`), with run r08 as its layout.
+At that commit `signoff run signoff/rudp.toml --release` on r08's final
+database ended in SIGNOFF PASS for `rudp`: 29 checks passed, none open, and
+frozen, antenna, rebuilt, levels and faults had nothing to judge
+(`runs/r09_clean_checkout.rst` keeps its lines). Later commits add run
+records, the hold buffer count and a change to the ECO stage; the RTL and
+constraints are unchanged. The deliverables and how you build each:
 
 | Deliverable | Where | Built by |
 |---|---|---|
@@ -79,8 +87,12 @@ how you build each:
 
 `make signoff` runs every stage that its inputs require, then the project's
 own checks and the whole `signoff` run. For r08 it ran in the build folder
-where `make final` had built the stages, not from an empty `build/`. A run
-from a clean checkout at the release commit has not been made.
+where `make final` had built the stages. Run from a clean checkout of the
+release commit (run r09), it did not rebuild r08, because synthesis is not
+repeatable and every later stage is a new sample of the flow:
+its ECO stage stopped on a torn global route, and the resumed run, whose
+repair left setup 5.6 ps short, ended unfinished while routing the ECO's
+nets. `signoff run --release` has therefore run only on r08's database.
 
 ## What is closed and what is open
 
@@ -114,18 +126,36 @@ Closed:
 
 
 Open:
+- A clean checkout does not rebuild the signed-off layout. Synthesis
+  connects 40 buffers in another order from one checkout to the next (same
+  cells and area), so placement and every later stage differ, and run r09
+  ended 5.6 ps short of setup after the ECO's repair, before its nets were
+  routed, and did not finish. The `dec_ready` paths to the address
+  generators and the paths between the two clocks close only at the margin
+  (r08: +0.3 ps), so a new sample of the flow can miss them, and
+  `make signoff` from an empty `build/` has not yet ended in SIGNOFF PASS.
 - The `clk` tree is 507 to 580 ps deep at SS after extraction, two thirds of
   the period. The flow balances gated groups and leaves by delay buffers (993
   in r08) on placement estimates; a tree designed around the clock gates,
-  with the lane gates cloned near their enable logic, is not built.
+  with the lane gates cloned near their enable logic, is not built. On
+  trees this deep the 5% derate alone costs the paths between `clk` and
+  `axi_aclk` about 60 ps, which decided r09's worst path.
+- Hold buffers are 7,765 of r08's 103,777 cells (7.5%), counted in the
+  database by `make hold-count`, not the few percent aimed at. The count
+  that `repair_timing` prints (4,172 at the tree in r08) is lower than the
+  database's.
 - Repetition longer than 96 LLRs per codeword is refused by the layout's
   RTL. The LDPC encoding process repeats up to 1,916 bits per codeword (the
-  Interface specification's table, from `model/repetition_bound.py`). A
-  whole-codeword store in a seventeenth SRAM page, with its model, cases and
-  bench, stands on the branch `x2store` (review row X2); it is not merged,
-  not placed, and the flow does not yet place a seventeenth macro.
-- `make signoff` has not run from a clean checkout with an empty `build/`.
-- DRC runs on the 245 of 1,225 windows that the command draws.
+  Interface specification's table, from `model/repetition_bound.py`). The
+  whole-codeword store in a seventeenth SRAM macro is merged with the X3
+  RTL on the branch `x2merge` (89,277 cells; bench, coverage and mutants
+  pass there), and the branch `x2flow` places it in the frozen outline.
+  Run r10 took that design to global route with no overflow, at 50.42%
+  starting utilization against the specified 48%, and -46.4 ps of setup
+  on paths between the two clocks. It is not routed or signed off.
+- DRC runs on the 245 of 1,225 windows that the command draws. A second
+  draw (`--seed 1`) on r08's final database passed too; which windows the
+  two draws share was not found.
 
 ## RTL freeze and the changes after it
 
@@ -171,6 +201,7 @@ result and can be a link to a cache folder.
 | `make signoff` | rebuilds to GDS, then runs the project's own checks and the whole `signoff` run |
 | `make views` | the hand-off views of the final database, each read back (`make views-fault` for its planted faults) |
 | `make macro-record` | the table of page placements from the final database |
+| `make hold-count` | the hold buffers in a database (`COUNT_DB`, the final one by default) and their share of the cells |
 | `make picture` | the layout picture of a database (`PICTURE_DB`) |
 
 `make ci` runs the model test, the bench with coverage and mutants, the
