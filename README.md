@@ -208,7 +208,9 @@ result and can be a link to a cache folder.
 four-state check, the per-page latency check on the RTL, the flow through placement (global placement without timing
 feedback, in `build/ci`) with the floorplan and scan check and its three
 planted faults, and `signoff --early`, and ends with a line of passed and
-failed counts.
+failed counts. `.ci/run` installs what it needs and runs `make ci`; from a
+fresh clone of commit c7a5b7c with an empty home folder it passed all six
+steps in 956 s.
 
 `make signoff` takes hours. After the stages it runs the scan shift test and
 its planted fault, the layout check on the final database, the four-state
