@@ -320,6 +320,8 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
+source flow/route_check.tcl
+check_router_violations $reports/eco_drc.rpt
 
 # Fill the rows again
 set fill_cells {}

@@ -17,6 +17,8 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
+source flow/route_check.tcl
+check_router_violations $reports/route_drc.rpt
 
 # Fill the rows
 set fill_cells {}
