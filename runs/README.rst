@@ -112,15 +112,15 @@ beside this table.
      - 6,807 tree, 7,700 global route, 7,765 final (7.5% of cells)
    * - r09
      - clean clone of 0cde36f, ECO of 463259a
-     - ECO route, stopped
-     - -58.1 before the ECO, -5.6 after its repair (extracted)
-     - -1,010 before the ECO
-     - -26.6 before the ECO, +2.1 after (extracted)
+     - GDS, own checks stopped before ``signoff``
+     - -6.9 (final stage, extracted; -58.1 before the ECO)
+     - -16
+     - -0.6 (final stage)
      - 0
-     - 0 router before the ECO
-     - 92,889 (synthesis)
-     - 10,850 (synthesis)
-     - 8,360 tree, 9,168 global route
+     - 470 left by the ECO's router
+     - 105,479 placed
+     - not measured
+     - 8,360 tree, 9,168 global route, 9,259 final (8.8% of cells)
    * - r10
      - b9fef91 on branch ``x2flow`` (RTL with the repetition store)
      - global route, stopped by plan

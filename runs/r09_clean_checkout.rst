@@ -103,6 +103,82 @@ were set dont_touch (``net9019``, ``net14487``), the repair stopped at
 and 91 hold buffers brought hold to +2.1 ps against its 2 ps margin. 134
 cells were new or resized and 323 nets were routed again.
 
+Where it stopped
+----------------
+
+The ECO's detailed route of the 323 nets ran like a full route (2,901
+violations after the first pass, 479 after the second), then stopped on a
+pin without access (DRT-1231)::
+
+    eco: u_finisher.dec_llr\[132\]$_DFF_P_/SE has no access point, routing net2396 again
+
+The stage dropped that net's wires and routed again, and the router ended
+its iterations with 470 violations left (423 metal spacing, 15 end-of-line
+keep-out, 14 shorts, 11 to recheck, 7 others in ``reports/eco_drc.rpt``).
+Neither the route nor the ECO stage checked the router's count, so the flow
+went on to the final stage and the GDS. Both stages now stop on any
+violation left (6334d74).
+
+The final stage's own timing of r09, with extracted wires, then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r08 (signed off)
+     - r09 (final stage report)
+   * - setup WNS / TNS at SS (ps)
+     - +0.3 / 0
+     - -6.9 / -16.3
+   * - hold WNS (ps)
+     - +1.0
+     - -0.6
+   * - router violations
+     - 0
+     - 470
+   * - ``clk`` at SS, min / mean / max (ps)
+     - 507 / 549 / 580
+     - 545 / 578 / 610
+   * - hold buffers in the database
+     - 7,765 of 103,777 cells (7.5%)
+     - 9,259 of 105,479 cells (8.8%)
+   * - SLVT share
+     - 7.2%
+     - 6.4%
+
+``make signoff`` then ran the project's own checks on r09's final database:
+the scan flush and its planted fault, the layout check (outline, 48.40%
+starting utilization, SLVT, pins, chains) and the four-state check passed.
+The run was stopped during the hand-off views, before the latency checks
+and the ``signoff`` run, so r09 has no ``signoff`` verdict and
+``runs/signoff.csv`` stays r08's. With 470 router violations and setup
+6.9 ps short it would not have passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - synthesis to detailed route
+     - 2 h 29 min, no overflow, 0 router violations
+   * - ECO, first start
+     - stopped by RSZ-0074 after the threshold swaps
+   * - ECO, resumed (463259a)
+     - setup -5.6 ps and hold +2.1 ps before routing, 134 cells changed
+   * - ECO route
+     - one DRT-1231 retry, 470 violations left, not caught
+   * - final, GDS
+     - built, setup -6.9 ps, hold -0.6 ps
+   * - own checks
+     - scan, scan fault, layout and four-state passed; views, latency not finished
+   * - ``signoff``
+     - not run
+
+Both worst paths of this design close only at the margin in every run so
+far: ``dec_ready`` into the address generators' walk registers, and the
+configuration paths from ``axi_aclk`` to ``clk``. A new sample of the flow
+can therefore miss them, as r09 did.
+
 Release run on r08
 ------------------
 
@@ -125,40 +201,3 @@ Before r09, ``signoff run signoff/rudp.toml --release`` ran at commit
 Its figures equal those of ``runs/signoff.csv`` (setup +0.341 ps, hold
 +1.029 ps, 217.33 mW). A DRC run with ``--seed 1`` on the same database drew
 another 245 windows and passed.
-
-Where it stopped
-----------------
-
-The ECO's detailed route of the 323 nets ran like a full route (2,901
-violations after the first pass, 479 after the second), then stopped on a
-pin without access (DRT-1231)::
-
-    eco: u_finisher.dec_llr\[132\]$_DFF_P_/SE has no access point, routing net2396 again
-
-The stage dropped that net's wires and routed again, from 3,371 violations
-after its first pass. The run was stopped in that route, before the final
-stage, so r09 has no final database, no GDS, no own checks and no
-``signoff`` verdict, and ``runs/signoff.csv`` stays r08's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Result
-   * - synthesis to detailed route
-     - 2 h 29 min, no overflow, 0 router violations
-   * - ECO, first start
-     - stopped by RSZ-0074 after the threshold swaps
-   * - ECO, resumed (463259a)
-     - setup -5.6 ps and hold +2.1 ps before routing, 134 cells changed
-   * - ECO route
-     - one DRT-1231 retry, stopped while routing
-   * - final, GDS, own checks, ``signoff``
-     - not run
-
-The repair stopping at -5.6 ps means r09 would have missed setup at
-sign-off unless the routed wires gave back those picoseconds, which r08's
-did not (+3.2 ps planned, +0.3 ps signed off). Both worst paths of this
-design close only at the margin in every run so far: ``dec_ready`` into the
-address generators' walk registers, and the configuration paths from
-``axi_aclk`` to ``clk``.

@@ -22,9 +22,10 @@ open). `make signoff` ran on that database as one command, and all of the
 project's own checks passed. The layout is **not** yet rebuilt from a clean
 checkout: run r09, `make signoff` in a fresh clone with an empty `build/`,
 did not end in SIGNOFF PASS. Its ECO stage stopped on a torn global route
-(RSZ-0074) after 2 hours 35 minutes. With the ECO stage changed and the run
-resumed, the repair left setup 5.6 ps short before the changed nets were
-routed, and the run was stopped while it routed them
+(RSZ-0074) after 2 hours 35 minutes. Resumed with the ECO stage changed, it
+reached a final database with setup 6.9 ps short, hold 0.6 ps short and 470
+violations that the ECO's router left and the flow did not yet catch, and
+was stopped during the project's own checks, before the `signoff` run
 (`runs/r09_clean_checkout.rst`).
 
 ## Targets and results
@@ -90,9 +91,11 @@ own checks and the whole `signoff` run. For r08 it ran in the build folder
 where `make final` had built the stages. Run from a clean checkout of the
 release commit (run r09), it did not rebuild r08, because synthesis is not
 repeatable and every later stage is a new sample of the flow:
-its ECO stage stopped on a torn global route, and the resumed run, whose
-repair left setup 5.6 ps short, ended unfinished while routing the ECO's
-nets. `signoff run --release` has therefore run only on r08's database.
+its ECO stage stopped on a torn global route, and the resumed run reached
+a final database 6.9 ps short of setup with 470 router violations and was
+stopped before its `signoff` run. `signoff run --release` has therefore run
+only on r08's database, and the views have not been built from a clean
+checkout.
 
 ## What is closed and what is open
 
@@ -129,8 +132,9 @@ Open:
 - A clean checkout does not rebuild the signed-off layout. Synthesis
   connects 40 buffers in another order from one checkout to the next (same
   cells and area), so placement and every later stage differ, and run r09
-  ended 5.6 ps short of setup after the ECO's repair, before its nets were
-  routed, and did not finish. The `dec_ready` paths to the address
+  ended 6.9 ps short of setup and 0.6 ps short of hold in the final stage's
+  report, with 470 violations left by the ECO's router (the route and ECO
+  stages now stop on any), and was stopped before its `signoff` run. The `dec_ready` paths to the address
   generators and the paths between the two clocks close only at the margin
   (r08: +0.3 ps), so a new sample of the flow can miss them, and
   `make signoff` from an empty `build/` has not yet ended in SIGNOFF PASS.
