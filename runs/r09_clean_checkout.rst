@@ -146,6 +146,16 @@ The final stage's own timing of r09, with extracted wires, then read:
      - 7.2%
      - 6.4%
 
+A ``signoff run --only slack,routing`` on r09's final database, run beside
+``make signoff`` in the clone, gave::
+
+    FAIL  slack        31 of 36 items passed
+      fail setup/func/SS: -0.002371 ns, u_window.place_select[31] to u_window.window[610]; 2 of 28998 endpoints miss
+      fail hold/func/SS: -0.007743 ns, seg2_llr[20] to u_writer_g2.in_tone[20]; 4 endpoints miss
+      fail hold/func/TT: -0.003273 ns, seg2_llr[20] to u_writer_g2.in_tone[20]; 4 endpoints miss
+      fail hold/func/FF: -0.005433 ns, scan_in[4] to u_seq.shadow_desc[736]/SI; 34 endpoints miss
+      fail hold/shift/FF: -0.005433 ns, scan_in[4] to u_seq.shadow_desc[736]/SI; 5 endpoints miss
+
 ``make signoff`` then ran the project's own checks on r09's final database:
 the scan flush and its planted fault, the layout check (outline, 48.40%
 starting utilization, SLVT, pins, chains) and the four-state check passed.

@@ -23,10 +23,11 @@ project's own checks passed. The layout is **not** yet rebuilt from a clean
 checkout: run r09, `make signoff` in a fresh clone with an empty `build/`,
 did not end in SIGNOFF PASS. Its ECO stage stopped on a torn global route
 (RSZ-0074) after 2 hours 35 minutes. Resumed with the ECO stage changed, it
-reached a final database with setup 6.9 ps short, hold 0.6 ps short and 470
-violations that the ECO's router left and the flow did not yet catch, and
-was stopped during the project's own checks, before the `signoff` run
-(`runs/r09_clean_checkout.rst`).
+reached a final database with 470 violations that the ECO's router left
+and the flow did not yet catch. `signoff` on its timing alone failed setup
+by 2.4 ps (2 endpoints) and hold by up to 7.7 ps (34 endpoints at FF), and
+`make signoff` was stopped during the project's own checks, before its
+`signoff` run (`runs/r09_clean_checkout.rst`).
 
 ## Targets and results
 
