@@ -4,6 +4,16 @@ source flow/settings.tcl
 open_checkpoint $build/6_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+
+# Read the extracted wires, then the constraints
+# at_mean_arrival picks the register nearest the mean clock arrival when the
+# SDC is read, so the wires come first, as in sign-off. Read the other way
+# round on r09, the ECO timed every port path from a register picked on a
+# tree without wires: it repaired a dec_ready setup miss that sign-off did
+# not have and left hold misses of up to 7.7 ps at the segment ports.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco_before.spef
+}
 read_constraints $func_sdc
 
 # Free the scan enable
@@ -11,11 +21,6 @@ read_constraints $func_sdc
 # paths are false since it is constant in every signed-off mode.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-
-# Read the extracted wires
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_eco_before.spef
-}
 report_tns > $reports/eco_before.rpt
 report_worst_slack -max >> $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt
@@ -132,12 +137,14 @@ if {$slew_misses} {
 # through the cell still meets and no pin gets a new slew miss, since a
 # slower flop is also a weaker driver. The launching flop of a scan link is the only
 # cell on its path. The cells are collected first, since a swap invalidates
-# the paths found, and cells that drive a clock net are left alone.
+# the paths found, and cells that drive a clock net are left alone. Paths
+# are collected at both corners, since the segment ports of r09 missed hold
+# at the slow corner.
 set slower {_SL _L _L _R}
 for {set round 0} {$round < 3 && $hold_slack < 0} {incr round} {
   set cells [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 \
-                      -endpoint_path_count 1 -corner fast] {
+                      -endpoint_path_count 1] {
     foreach pin [lrange [[$path_end path] pins] 0 end-1] {
       set inst [$pin instance]
       if {$inst eq "NULL" || $inst eq ""} {
@@ -321,6 +328,7 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 source flow/route_check.tcl
+route_out_violations $reports/eco_drc.rpt $route_args
 check_router_violations $reports/eco_drc.rpt
 
 # Fill the rows again

@@ -4,7 +4,6 @@ source flow/settings.tcl
 source flow/clock_report.tcl
 open_checkpoint $build/6_eco.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
 
 # Write the views
 # They are written ahead of extraction, which drops the router's patches.
@@ -19,6 +18,11 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+
+# Read the constraints on the extracted wires
+# at_mean_arrival picks its register when the SDC is read, so after the SPEF,
+# as in sign-off.
+read_constraints $func_sdc
 
 # Report timing on the extracted layout
 report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew cap fanout} \

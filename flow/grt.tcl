@@ -22,6 +22,16 @@ foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15} {
 # Route globally
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the global routes
+# at_mean_arrival picks the register nearest the mean clock arrival when the
+# SDC is read. Read before any parasitics, it picked from a tree without
+# wires, so the repair timed every port path from the wrong register (r09's
+# final database: -6.9 ps of hold at seg2_llr[20] that the flow did not
+# see, and a setup miss on dec_ready that sign-off did not have).
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 report_tns > $reports/grt_before_repair.rpt
 report_worst_slack -max >> $reports/grt_before_repair.rpt
 report_worst_slack -min >> $reports/grt_before_repair.rpt
