@@ -93,3 +93,35 @@ restated for seventeen macros. None of this was run.
 
 The picture ``r10_store_grt.png`` shows the global-routed design (pages and
 store in blue).
+
+Global route again, constraints read on the wires
+-------------------------------------------------
+
+After commit 13b6050 (global route reads the constraints again after its
+first estimate, so that the port budgets count from the register that
+sign-off picks; see ``r11_clean_checkout.rst``), the branch took main in
+(b5613f7) and ``make grt`` ran again on r10's tree database; no earlier
+stage had changed inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r10
+     - r10, global route again
+   * - setup WNS / TNS after repair (ps)
+     - -46.4 / -2,007
+     - -31.6 / -1,781
+   * - hold WNS after repair (ps, FF)
+     - -12.1
+     - -13.6
+   * - hold repair: endpoints, buffers inserted (RSZ-0046, RSZ-0032)
+     - (not noted)
+     - 635, 585
+
+The worst path is now ``dec_ready`` into the walk registers of address
+generator 1 (-31.6 ps, through fourteen stages after a 375 ps input budget
+counted from a register at 629 ps, into a register at 558 ps), and the AXI
+read multiplexer from ``s_axi_araddr[7]`` misses by up to 11.6 ps. The
+``dec_ready`` copy per address generator named above is still the next
+step; nothing else was run.
