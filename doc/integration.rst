@@ -6,7 +6,7 @@ Batken-RUDP is a hard block of 483.408 x 243.810 um in ASAP7, one flat
 supply mesh up to M9. This guide is for you if you place it in the baseband.
 The ports, registers and the decoder word stream are specified in the
 Interface specification. The figures here come from the final database of
-run r08 and the views written from it.
+run r11 and the views written from it.
 
 Pins
 ----
@@ -111,8 +111,9 @@ phase or frequency will fail.
 
 The insertion delay is the mean clock arrival at the block's registers,
 counted from the clock pin. The figures below were measured on the final
-database of run r08 with extracted parasitics, an ideal edge at the pin and
-no derate. The pages are clocked early on purpose, for their hold budget.
+database of run r11 with extracted parasitics, an ideal edge at the pin and
+no derate (``logs/views_SS.log`` and ``views_FF.log`` of ``make views``).
+The pages are clocked early on purpose, for their hold budget.
 
 .. list-table::
    :header-rows: 1
@@ -125,32 +126,33 @@ no derate. The pages are clocked early on purpose, for their hold budget.
      - Pages (ps)
    * - ``clk``
      - SS
-     - 535.4
-     - 493.6 to 566.3
-     - 72.7
-     - 421.9 to 474.6
+     - 570.6
+     - 535.1 to 610.1
+     - 75.0
+     - 453.7 to 505.8
    * - ``clk``
      - FF
-     - 340.4
-     - 315.6 to 363.7
-     - 48.1
-     - 273.4 to 293.8
+     - 362.2
+     - 340.2 to 389.6
+     - 49.4
+     - 292.3 to 313.5
    * - ``axi_aclk``
      - SS
-     - 581.9
-     - 563.2 to 593.4
-     - 30.2
+     - 594.4
+     - 579.2 to 609.1
+     - 29.9
      - \-
    * - ``axi_aclk``
      - FF
-     - 339.5
-     - 328.8 to 348.9
-     - 20.1
+     - 346.2
+     - 337.2 to 357.4
+     - 20.2
      - \-
 
 A real driver on the clock pin adds its own delay and slew. With the
 ``BUFx4_ASAP7_75t_R`` that the block's sign-off constraints put on each clock
-pin, the means at SS are 549.2 ps on ``clk`` and 590.2 ps on ``axi_aclk``.
+pin, the means at SS are 585.5 ps on ``clk`` and 603.2 ps on ``axi_aclk``
+(the final stage's ``reports/final_clocks.txt``).
 
 Balance your tree to these figures: clock the registers that talk to the
 block at the block's mean arrival, which means the edge must reach the block's
@@ -213,8 +215,8 @@ side of an output needs no hold time past it.
 The hand-off constraints turn each budget into a delay from the ideal edge
 at the clock pin: an input delay of budget plus insertion, and an output
 delay of budget less insertion. At SS the segment inputs thus get an input
-delay of 330 + 535.4 = 865.4 ps, and the decoder outputs an output delay of
-375 - 535.4 = -160.4 ps. The budgets assume loads of 4 fF on the segment and
+delay of 330 + 570.6 = 900.6 ps, and the decoder outputs an output delay of
+375 - 570.6 = -195.6 ps. The budgets assume loads of 4 fF on the segment and
 decoder ports and 10 fF on the rest, with 25 ps of setup and 8 ps of hold
 uncertainty.
 

@@ -258,8 +258,9 @@ check to fail. It plants two flops because one takes every page to exactly 6
 cycles, which meets the limit and passes.
 
 The counts below are from the RTL at commit 670ab02 and from the final netlist of
-run r08, both made by ``make signoff``. They equal those of the frozen RTL
-and of the r06 netlist. In every case the
+run r08, both made by ``make signoff``. They equal those of the frozen RTL,
+of the r06 netlist and of the r11 netlist (``make signoff`` from a clean
+checkout of commit 13b6050). In every case the
 write path, from the edge that samples the last tone of the symbol to the read
 issue, is 4 cycles on both, as the Interface specification states in
 "Decoder port". ``make latency`` takes about 40 s (15 s for the RTL, 26 s for

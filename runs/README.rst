@@ -121,12 +121,23 @@ beside this table.
      - 105,479 placed
      - not measured
      - 8,360 tree, 9,168 global route, 9,259 final (8.8% of cells)
+   * - r11
+     - clean clone of 13b6050, ``make signoff`` from an empty ``build/``
+     - SIGNOFF PASS, all project checks passed
+     - +0.08 (extracted; -60.1 before the ECO)
+     - 0
+     - +1.1 (extracted)
+     - 0
+     - 0 router, DRC clean
+     - 105,535 placed
+     - 13,209
+     - 8,070 tree, 9,256 global route, 9,330 final (8.8% of cells)
    * - r10
      - b9fef91 on branch ``x2flow`` (RTL with the repetition store)
-     - global route, stopped by plan
-     - -46.4
-     - -2,007
-     - -12.1
+     - global route, stopped by plan; global route again at b5613f7
+     - -46.4; -31.6 with the constraints read on the wires
+     - -2,007; -1,781
+     - -12.1; -13.6
      - 0
      - not run
      - 89,277 (synthesis)

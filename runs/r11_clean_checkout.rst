@@ -98,15 +98,169 @@ Synthesis is still not repeatable (r09). Two more probes, each run twice in
 scratch folders, narrowed the cause without removing it:
 
 - The design after ``abc`` was identical in both runs (``write_rtlil``
-  after each pass); the first difference appears after ``splitnets`` and
-  ``opt_clean -purge``, which choose which of two kept names of the walk
-  state drives the other.
+  after each pass); the first difference appears after ``splitnets``,
+  whose output then decides which of two kept names of the walk state
+  ``opt_clean -purge`` and ``insbuf`` make the driver of the other.
 - Parsing on one thread (``read_slang --threads 1``), reading the design
-  back from its own RTLIL after ``abc``, and address space randomization
-  off with build folders of equal path length each left the two netlists
-  different (208 to 262 lines, the same buffers).
+  back from its own RTLIL after ``abc``, address space randomization off
+  with build folders of equal path length, and one thread with
+  randomization off together each left the two netlists different (208 to
+  262 lines, the same buffers). Since the written design before
+  ``splitnets`` is the same, the order comes from state that RTLIL does not
+  show, such as the numbering of names inside Yosys; it was not traced
+  further.
 
 Stages
 ------
 
-(filled in as the run goes)
+``make signoff RECORD=1`` ran from 18:35 to 22:36 (4 hours 0 minutes wall
+clock, 586% CPU at 8 threads, 36.3 GB peak resident) and exited 0. Its
+netlist is again a new sample: the same 92,889 cells and 10,850 um2 as r08
+and r09, 48.40% starting utilization in the frozen core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r09
+     - r11
+   * - placement HPWL after legalization (um)
+     - 702,555
+     - 701,531
+   * - placement WNS / TNS (ps, ideal clocks)
+     - -93.0 / -10,230
+     - -61.2 / -13,988
+   * - clock tree WNS / TNS after repair (ps)
+     - -13.7 / -53
+     - -20.3 / -250
+   * - hold buffers in the database after the tree
+     - 8,360
+     - 8,070 (7.7% of 104,245 cells)
+   * - global route overflow
+     - 0
+     - 0 (M3 21.8%, M4 15.9%, all layers 11.7%)
+   * - global route WNS / TNS after repair (ps), hold WNS (ps)
+     - -19.0 / -217, -8.1
+     - -14.7 / -232, -10.3
+   * - ``clk`` / ``axi_aclk`` mean at SS after global route (ps)
+     - 640.5 / not noted
+     - 644.0 / 629.8
+   * - hold buffers in the database after global route
+     - 9,168
+     - 9,256
+   * - detailed route
+     - 78 minutes, 849,059 um, 0 violations
+     - 74 minutes, 844,891 um, 1,101,582 vias, 0 violations
+   * - extracted, before the ECO: setup / hold (ps), slew misses
+     - -58.1 / -26.6, 24
+     - -60.1 / -18.9, 0
+
+Read on the wires, the worst path before the ECO was again a configuration
+path from ``axi_aclk`` to ``clk`` (``u_regs.gen_ppdu[0].word[17]`` to
+``u_seq.work[186]``, -60.1 ps), and the AXI read multiplexer from
+``s_axi_araddr[7]`` missed by 8.0 ps.
+
+ECO
+---
+
+::
+
+    eco: worst setup -60.1 ps, worst hold -18.9 ps, 0 slew misses
+    eco: 99 threshold swaps, worst setup -2.6 ps, worst hold -18.9 ps
+    eco: hold swaps round 0, 147 cells slower, worst hold -12.9 ps
+    eco: _068604_ has no whole global route, set dont_touch
+    [INFO RSZ-0051] Resized 34 instances: 13 up, 0 up match, 0 down, 21 VT
+    [INFO RSZ-0032] Inserted 74 hold buffers.
+    eco: 108 new or resized cells, 0 removed
+    eco: 255 nets to route again
+    [INFO DRT-0199]   Number of violations = 3280.   (then 534, 435, 4, 0)
+    route: 0 violations left in build/flow/reports/eco_drc.rpt
+
+The sizing step ended at +3.1 ps of setup against its 3 ps margin and the
+hold repair at +2.0 ps against its 2 ps margin, one torn global route was
+set dont_touch as in r09's resumed ECO, and the router finished the 255
+nets in five iterations without a further call. The ECO took 63 minutes.
+
+Final stage and project checks
+------------------------------
+
+The final stage, now reading its constraints after the SPEF, reported
+setup +0.08 ps and hold +1.17 ps with no TNS. The worst setup path is a
+configuration path between the clocks::
+
+    Startpoint u_regs.gen_desc[0].gen_word[1].word[0] (axi_aclk, 658.8 ps)
+    MAJx2 chain of the tone-end compare, eleven stages, hold16966 BUFx2 30.1 ps
+    Endpoint   u_seq.check_tone_end[10] (clk, 547.1 ps)      slack +0.1 ps
+
+``clk`` at SS is 549.9 / 585.5 / 624.9 ps (min / mean / max, spread 75 ps),
+at FF 346.6 / 368.6 / 395.9 ps; ``axi_aclk`` at SS 587.9 / 603.2 / 617.9 ps,
+at FF 341.1 / 350.1 / 361.3 ps (``reports/final_clocks.txt``). Hold
+buffers in the final database: 9,330 of 105,535 cells (8.8%).
+
+The project's own checks all passed (``tests/run_signoff.sh``, 10 passed,
+0 failed): scan flush on the final netlist and its planted fault, the
+layout check, the four-state check, the hand-off views with their read-back
+and their planted faults, the per-page latency on RTL and the final
+netlist (5 cycles on all sixteen pages) and its planted fault, and the
+latency table from the sign-off bench.
+
+Sign-off
+--------
+
+The whole ``signoff`` run, with ``--record``, took 20 minutes::
+
+    PASS  slack        36 of 36 items passed, 348 s
+    PASS  clocks       16 of 16 items passed, 1080 s
+    PASS  electrical   13 of 13 items passed, 343 s
+    PASS  ir           2 of 2 items passed, 690 s
+    PASS  drc          3 of 3 items passed, 1154 s
+            note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 1194 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rudp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack by mode and corner (ns; the pages' paths are estimates, since the
+SRAM has only a typical view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slack
+     - Path
+   * - setup/func/SS
+     - +0.000082
+     - ``u_regs.gen_desc[0].gen_word[1].word[0]`` to ``u_seq.check_tone_end[10]``
+   * - setup/func/TT, FF
+     - +0.117, +0.169
+     - ``dec_ready`` to ``u_agen_g0.walk``
+   * - hold/func/SS, TT, FF
+     - +0.0026, +0.0058, +0.0011
+     - ``seg2_llr`` / ``seg3_llr`` to the writers' ``in_tone``
+   * - setup/shift/SS
+     - +6.115
+     - ``rst_n`` to a store gate enable
+   * - hold/shift/SS, TT, FF
+     - +0.0094, +0.0061, +0.0012
+     - scan links
+
+Other figures: clock pin slew at TT 58.97 ps (limit 60); port registers
+within 30.7 ps of the ``clk`` mean at SS (limit 41.7) and 15.3 ps of the
+``axi_aclk`` mean; worst signal slew 316.6 ps at SS (limit 320); static IR
+drop VDD 1.17%, VSS 2.08% (limit 3%); 218.1 mW at TT on the workload
+(estimate); 845,017 um of signal wire, no open, short or rule violation;
+85,045 cells without buffers and ties; coverage 99.16% of lines and 98.45%
+of branches; mutants 30 of 30 and 19 of 20. ``runs/signoff.csv`` is this
+run's record.
+
+What it shows, and what it does not
+-----------------------------------
+
+One command from an empty ``build/`` reached SIGNOFF PASS, with every
+project check passing. The margins are thin: setup passes by 0.08 ps and
+hold by 1.1 ps, on the same two families of paths as before (the
+configuration paths from ``axi_aclk`` to ``clk`` and the segment port
+registers). Since synthesis is not repeatable, another clean checkout is
+another sample and may land on either side of zero; r11 shows that the flow
+can close on a sample, not that every sample closes. The layout picture
+``route.png`` is r11's final database.

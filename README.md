@@ -10,60 +10,58 @@ configured over AXI4-Lite.
 
 ![Routed design](runs/route.png)
 
-The picture is the final database of run r08 (pages in blue, flops yellow,
+The picture is the final database of run r11 (pages in blue, flops yellow,
 logic green, buffers orange, clock gates magenta, pins red on the south and
 west edges).
 
-The design is **signed off on run r08**: the whole `signoff` run on r08's
-final database, after its ECO stage and with an empty `signoff/pending`,
-ended in SIGNOFF PASS for `rudp`, and so did `signoff run signoff/rudp.toml
---release` on the same database at commit 0cde36f (29 checks passed, none
-open). `make signoff` ran on that database as one command, and all of the
-project's own checks passed. The layout is **not** yet rebuilt from a clean
-checkout: run r09, `make signoff` in a fresh clone with an empty `build/`,
-did not end in SIGNOFF PASS. Its ECO stage stopped on a torn global route
-(RSZ-0074) after 2 hours 35 minutes. Resumed with the ECO stage changed, it
-reached a final database with 470 violations that the ECO's router left
-and the flow did not yet catch. `signoff` on its timing alone failed setup
-by 2.4 ps (2 endpoints) and hold by up to 7.7 ps (34 endpoints at FF), and
-`make signoff` was stopped during the project's own checks, before its
-`signoff` run (`runs/r09_clean_checkout.rst`).
+The design is **signed off on run r11**: `make signoff RECORD=1`, run as
+one command in a fresh clone of commit 13b6050 with an empty `build/`,
+rebuilt the layout from RTL to GDS in 4 hours, passed all ten of the
+project's own checks and ended in SIGNOFF PASS for `rudp` (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge).
+`runs/signoff.csv` is that run's record (`runs/r11_clean_checkout.rst`).
+The margins are thin (setup +0.08 ps, hold +1.1 ps), and synthesis is not
+repeatable, so another clean checkout is another sample of the flow and
+may land on either side of zero (see the open list). The earlier sign-off
+on run r08 (release 1.0) was made in a working build folder; run r09, the
+first clean-checkout attempt, did not pass.
 
 ## Targets and results
 
-All figures are from run r08 after its second ECO (flow of commit 9eb260d,
-RTL unchanged since b639810) and the whole `signoff` run on its final
-database, made by `make signoff`, unless another source is named.
-Timing, power and IR drop rest on the pages' typical-only view and are
-estimates.
+All figures are from run r11 (commit 13b6050, RTL unchanged since b639810):
+`make signoff RECORD=1` from a clean checkout and the whole `signoff` run
+on its final database, unless another source is named. Timing, power and
+IR drop rest on the pages' typical-only view and are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| core clock, SS, setup | 833 ps, no violation | +0.3 ps worst (`dec_ready` to the issue registers) | `signoff` slack |
-| hold, FF / TT / SS, both modes | no violation | +1.0 / +4.6 / +11.7 ps | `signoff` slack |
-| setup, shift mode, SS | no violation | +6.09 ns | `signoff` slack |
+| core clock, SS, setup | 833 ps, no violation | +0.08 ps worst (`axi_aclk` configuration register to `u_seq.check_tone_end`) | `signoff` slack |
+| hold, FF / TT / SS, both modes | no violation | func +1.1 / +5.8 / +2.6 ps; shift +1.2 / +6.1 / +9.4 ps | `signoff` slack |
+| setup, shift mode, SS | no violation | +6.12 ns | `signoff` slack |
 | full-band symbol drain (`symbol_cycles`) | at most 2,000 cycles | 1,984 | bench run `workload` |
 | read issue to decoder port, every page | at most 6 cycles | 5 on all sixteen pages, RTL and final netlist | `make latency` in `make signoff` |
-| cell count | 100,000 ceiling | 92,889 after synthesis; 103,776 placed without fill and taps | `signoff` size, layout check |
+| cell count | 100,000 ceiling | 92,889 after synthesis; 105,535 placed with hold buffers, without fill and taps | `signoff` size, `make hold-count` |
 | outline | frozen die, at most 117,860 um2 | 483.408 x 243.810 um (117,860 um2) | `signoff` goals, layout check |
-| starting utilization | 48% | 48.40% in the frozen core; 50.74% after scan, tree and repair | layout check |
-| SLVT share of cells | at most 32% | 7.2% | layout check |
+| starting utilization | 48% | 48.40% in the frozen core | layout check, floorplan report |
+| SLVT share of cells | at most 32% | 6.2% of the placed cells | layout check |
 | pins | south and west only, in bus order | south 768 on M5, west 145 on M4, order as planned | layout check |
-| scan | chains of at most 1,000 flops, one clock each, no synchronizer at an end | 16 chains, longest 817; flush passes on the final netlist | `make scan-sim`, layout check |
-| clock pin slew at TT | at most 60 ps | 58.8 ps | `signoff` clocks |
-| port registers at the mean arrival | within 5% of the period | 28.8 ps of 41.7 (`clk`), 18.7 of 83.3 (`axi_aclk`) | `signoff` clocks |
-| signal slew and capacitance | Liberty limits | met; worst slew 310.9 ps at SS against 320 ps | `signoff` electrical |
-| signal layers | M2 to M7 | met, 842,667 um of wire, no open, short or rule violation | `signoff` routing |
-| static IR drop | at most 3% per rail | VDD 1.11%, VSS 1.55% | `signoff` ir |
-| power | reported | 217.3 mW at TT on the workload (estimate) | `signoff` power |
+| scan | chains of at most 1,000 flops, one clock each, no synchronizer at an end | 16 chains of 12,455 flops, longest 817; flush passes on the final netlist | `make scan-sim`, layout check |
+| clock pin slew at TT | at most 60 ps | 58.97 ps | `signoff` clocks |
+| port registers at the mean arrival | within 5% of the period | 30.7 ps of 41.7 (`clk`), 15.3 of 83.3 (`axi_aclk`) | `signoff` clocks |
+| signal slew and capacitance | Liberty limits | met; worst slew 316.6 ps at SS against 320 ps | `signoff` electrical |
+| signal layers | M2 to M7 | met, 845,017 um of wire, no open, short or rule violation | `signoff` routing |
+| static IR drop | at most 3% per rail | VDD 1.17%, VSS 2.08% | `signoff` ir |
+| power | reported | 218.1 mW at TT on the workload (estimate) | `signoff` power |
 | DRC, LVS, antennas | clean | DRC clean on the 245 windows drawn, LVS clean; the kit has no antenna rules | `signoff` drc, lvs |
 | equivalence, gate-level bench | clean | both pass (scan held off) | `signoff` equiv, gatesim |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.16% lines, 98.45% branches; 30 of 30 and 19 of 20 | `signoff` coverage, mutants |
 
-Clock insertion at SS is 549 ps for `clk` (507 to 580 ps over its
-registers) and 590 ps for `axi_aclk`, and at FF 346 and 343 ps, from
-`reports/final_clocks.txt` of r08. The run record `runs/r08_closure.rst`
-gives the tree, the routing and the ECO.
+Clock insertion at SS is 585.5 ps for `clk` (549.9 to 624.9 ps over its
+registers) and 603.2 ps for `axi_aclk`, and at FF 368.6 and 350.1 ps, from
+`reports/final_clocks.txt` of r11. The run record
+`runs/r11_clean_checkout.rst` gives the stages, the ECO and the sign-off
+lines; `runs/r08_closure.rst` gives the design of the tree and the ECO
+stage.
 
 ## Release 1.0
 
@@ -127,28 +125,38 @@ Closed:
   without supplies, SPEF, and a stand-alone SDC per corner.
 - The integration guide (`doc/integration.rst`) and the page placement
   record (`doc/macros.rst`, with a table written from the final database).
+- The rebuild from a clean checkout: run r11, `make signoff` from an empty
+  `build/`, ended in SIGNOFF PASS with every project check passing,
+  including the hand-off views built and read back from that checkout.
+  The flow's stages now read the parasitics before the constraints, so that
+  their port budgets count from the same register as sign-off's, and on
+  r09's database the flow's setup figure equals sign-off's to 0.1 ps.
 
 
 Open:
-- A clean checkout does not rebuild the signed-off layout. Synthesis
-  connects 40 buffers in another order from one checkout to the next (same
-  cells and area), so placement and every later stage differ, and run r09
-  ended 6.9 ps short of setup and 0.6 ps short of hold in the final stage's
-  report, with 470 violations left by the ECO's router (the route and ECO
-  stages now stop on any), and was stopped before its `signoff` run. The `dec_ready` paths to the address
-  generators and the paths between the two clocks close only at the margin
-  (r08: +0.3 ps), so a new sample of the flow can miss them, and
-  `make signoff` from an empty `build/` has not yet ended in SIGNOFF PASS.
-- The `clk` tree is 507 to 580 ps deep at SS after extraction, two thirds of
-  the period. The flow balances gated groups and leaves by delay buffers (993
-  in r08) on placement estimates; a tree designed around the clock gates,
+- Synthesis is not repeatable: it connects 40 buffers of the address
+  generators' kept walk state in another order from one run to the next
+  (same cells and area), so every clean checkout places and routes a new
+  sample. The first difference appears after `splitnets`, on a design that
+  is identical when written out after `abc`; one parsing thread, a design
+  read back from its own RTLIL and address space randomization off did not
+  remove it (`runs/r11_clean_checkout.rst`).
+- The margins are thin. r11 passed setup by 0.08 ps and hold by 1.1 ps;
+  r09, the same flow before the constraint read order was fixed, missed by
+  2.4 and 7.7 ps. The configuration paths from `axi_aclk` to `clk` and the
+  `dec_ready` paths into the address generators decide setup in every run,
+  and the segment port registers decide hold, so another clean checkout
+  can miss.
+- The `clk` tree is 550 to 625 ps deep at SS after extraction in r11, about
+  70% of the period. The flow balances gated groups and leaves by delay
+  buffers on placement estimates; a tree designed around the clock gates,
   with the lane gates cloned near their enable logic, is not built. On
   trees this deep the 5% derate alone costs the paths between `clk` and
-  `axi_aclk` about 60 ps, which decided r09's worst path.
-- Hold buffers are 7,765 of r08's 103,777 cells (7.5%), counted in the
-  database by `make hold-count`, not the few percent aimed at. The count
-  that `repair_timing` prints (4,172 at the tree in r08) is lower than the
-  database's.
+  `axi_aclk` about 60 ps, and their hold buffers (on the launch side,
+  shared with setup-critical branches) cost them more.
+- Hold buffers are 9,330 of r11's 105,535 cells (8.8%; r08 7.5%), counted
+  in the database by `make hold-count`, not the few percent aimed at. The
+  count that `repair_timing` prints is lower than the database's.
 - Repetition longer than 96 LLRs per codeword is refused by the layout's
   RTL. The LDPC encoding process repeats up to 1,916 bits per codeword (the
   Interface specification's table, from `model/repetition_bound.py`). The
@@ -156,11 +164,12 @@ Open:
   RTL on the branch `x2merge` (89,277 cells; bench, coverage and mutants
   pass there), and the branch `x2flow` places it in the frozen outline.
   Run r10 took that design to global route with no overflow, at 50.42%
-  starting utilization against the specified 48%, and -46.4 ps of setup
-  on paths between the two clocks. It is not routed or signed off.
+  starting utilization against the specified 48%; with the constraints
+  read on the wires its global route misses setup by 31.6 ps on
+  `dec_ready` into the address generators. It is not routed or signed off.
 - DRC runs on the 245 of 1,225 windows that the command draws. A second
   draw (`--seed 1`) on r08's final database passed too; which windows the
-  two draws share was not found.
+  two draws share was not found. No second draw was made on r11.
 
 ## RTL freeze and the changes after it
 
