@@ -264,3 +264,38 @@ registers). Since synthesis is not repeatable, another clean checkout is
 another sample and may land on either side of zero; r11 shows that the flow
 can close on a sample, not that every sample closes. The layout picture
 ``route.png`` is r11's final database.
+
+Release 1.1
+-----------
+
+After the run, the clone was moved to commit e74cf7f, which adds r11's
+record, ``runs/signoff.csv`` and the documents to 13b6050 and changes no
+input of any stage. In that checkout:
+
+- ``signoff run signoff/rudp.toml --release`` ended in 32 minutes, run
+  beside the ``make signoff`` below::
+
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS rudp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+- ``make signoff`` recomputed every stage's input sums, rebuilt no stage
+  (the views step took 2 s), and its nine project checks before the
+  ``signoff`` run passed again. Its ``signoff`` run, made beside the
+  release run, failed one item::
+
+      ERROR routing      5 of 6 items passed, 891 s
+        error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 100 STEP 2428 ;
+      SIGNOFF FAIL rudp (not signed off): 28 passed; failed: routing
+
+  The kernel's out-of-memory killer stopped that OpenROAD session
+  (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:10572112kB``),
+  with two sign-off runs on the 47 GB machine; the rule check passed in
+  r11's own run and in both release runs. ``signoff run --only routing``,
+  run alone afterwards on the same database, passed (``PASS routing 6 of 6
+  items passed``).
+- ``signoff run --only drc --seed 1`` drew another 245 windows and passed
+  (``PASS drc 3 of 3 items passed``).
+
+A run of ``signoff --release`` at 13b6050 itself, before the move, with
+the freshly recorded ``runs/signoff.csv`` in the working tree, also ended in
+``SIGNOFF PASS rudp: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``.

@@ -63,15 +63,28 @@ registers) and 603.2 ps for `axi_aclk`, and at FF 368.6 and 350.1 ps, from
 lines; `runs/r08_closure.rst` gives the design of the tree and the ECO
 stage.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0cde36f (tag `v1.0`), with run r08 as its layout.
-At that commit `signoff run signoff/rudp.toml --release` on r08's final
-database ended in SIGNOFF PASS for `rudp`: 29 checks passed, none open, and
-frozen, antenna, rebuilt, levels and faults had nothing to judge
-(`runs/r09_clean_checkout.rst` keeps its lines). Later commits add run
-records, the hold buffer count and a change to the ECO stage; the RTL and
-constraints are unchanged. The deliverables and how you build each:
+Release 1.1 is commit e74cf7f (tag `v1.1`), with run r11 as its layout.
+Its RTL, constraints and flow are those of commit 13b6050, at which
+`make signoff RECORD=1` ran from a clean checkout with an empty `build/`
+(run r11) and ended in SIGNOFF PASS with all ten of the project's own
+checks passing; e74cf7f adds only r11's record, `runs/signoff.csv` and the
+documents. In the same checkout at e74cf7f:
+
+- `signoff run signoff/rudp.toml --release` ended in SIGNOFF PASS for
+  `rudp`: 29 checks passed, none open (frozen, antenna, rebuilt, levels and
+  faults had nothing to judge), and the record check found the figures of
+  `runs/signoff.csv` again.
+- `make signoff` rebuilt no stage, since no stage's inputs had changed,
+  and its project checks passed again; its `signoff` run, made beside the
+  release run, lost the routing rule check to the kernel's out-of-memory
+  killer (`openroad exited with -9`) and so ended in SIGNOFF FAIL with 28
+  checks passed. `signoff run --only routing` alone on the same database
+  afterwards passed (6 of 6 items).
+- A DRC run with `--seed 1` drew another 245 windows and passed.
+
+The deliverables and how you build each:
 
 | Deliverable | Where | Built by |
 |---|---|---|
@@ -85,16 +98,13 @@ constraints are unchanged. The deliverables and how you build each:
 | per-page read latency table | the plan, "Read latency per page" | `make latency` |
 | integration guide | `doc/integration.rst` | |
 
-`make signoff` runs every stage that its inputs require, then the project's
-own checks and the whole `signoff` run. For r08 it ran in the build folder
-where `make final` had built the stages. Run from a clean checkout of the
-release commit (run r09), it did not rebuild r08, because synthesis is not
-repeatable and every later stage is a new sample of the flow:
-its ECO stage stopped on a torn global route, and the resumed run reached
-a final database 6.9 ps short of setup with 470 router violations and was
-stopped before its `signoff` run. `signoff run --release` has therefore run
-only on r08's database, and the views have not been built from a clean
-checkout.
+`make signoff` runs every stage whose inputs changed, then the project's
+own checks and the whole `signoff` run. The hand-off views of release 1.1
+were built and read back by it in the clean checkout of run r11.
+
+Release 1.0 (commit 0cde36f, tag `v1.0`) had run r08 as its layout, built
+in a working folder, and its release run passed on r08's database; a clean
+checkout of 0cde36f (run r09) did not rebuild a passing layout.
 
 ## What is closed and what is open
 
@@ -223,8 +233,8 @@ four-state check, the per-page latency check on the RTL, the flow through placem
 feedback, in `build/ci`) with the floorplan and scan check and its three
 planted faults, and `signoff --early`, and ends with a line of passed and
 failed counts. `.ci/run` installs what it needs and runs `make ci`; from a
-fresh clone of commit c7a5b7c with an empty home folder it passed all six
-steps in 956 s.
+fresh clone of commit e74cf7f (release 1.1) with an empty home folder it
+passed all six steps in 1,038 s.
 
 `make signoff` takes hours. After the stages it runs the scan shift test and
 its planted fault, the layout check on the final database, the four-state
