@@ -278,8 +278,8 @@ input of any stage. In that checkout:
       PASS  record       16 of 16 items passed, 0 s
       SIGNOFF PASS rudp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 - ``make signoff`` recomputed every stage's input sums, rebuilt no stage
-  (the views step took 2 s), and its nine project checks before the
-  ``signoff`` run passed again. Its ``signoff`` run, made beside the
+  (the views step took 2 s), and its nine other project checks passed
+  again (``9 passed, 1 failed``). Its ``signoff`` run, made beside the
   release run, failed one item::
 
       ERROR routing      5 of 6 items passed, 891 s
