@@ -11,7 +11,7 @@ Why r09's flow and sign-off disagreed
 -------------------------------------
 
 The constraints give every port budget from the register nearest the mean
-clock arrival (``at_mean_arrival``), and the helper picks that register when
+clock arrival (``at_mean_arrival``), and the sign-off installation's SDC procedure picks that register when
 the SDC is read. Sign-off reads the SPEF first and the SDC after it. The
 ECO and final stages read the SDC first, on a database without parasitics,
 and global route repaired on the constraints it read before its first
