@@ -613,7 +613,10 @@ copy.
 AXI4-Lite. The slave accepts one write and one read at a time. A write is
 taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and
 ``s_axi_awready`` and ``s_axi_wready`` rise together for that one cycle. The
-response follows on ``s_axi_bvalid`` and is held until ``s_axi_bready``. A
+address is sampled at the edge at which the block first sees the valid
+signals, one cycle before the ready signals, so it must not change until the
+handshake, as AXI4-Lite requires. The read address is sampled the same way.
+The response follows on ``s_axi_bvalid`` and is held until ``s_axi_bready``. A
 read is taken with ``s_axi_arready`` and its data follow on ``s_axi_rvalid``,
 held until ``s_axi_rready``. A read and a write in the same cycle are both
 taken; the read returns the value from before the write. A STATUS read returns

@@ -151,6 +151,7 @@ module rudp
     .WINDOW_LLRS (WINDOW_LLRS)
   ) u_seq (
     .clk               (clk),
+    .axi_aclk          (axi_aclk),
     .rst               (core_rst),
     .scan_en           (scan_en),
     .ppdu_config       (ppdu_config),

@@ -59,6 +59,8 @@ module rudp_axi_regs
   logic [3:0][DESC_WORDS-1:0][31:0] desc_word;
   logic [5:1]            irq_enable;
   logic [5:0]            status;
+  logic [11:0]           write_address;
+  logic [11:0]           read_address;
   logic                  write_fire;
   logic                  write_take;
   logic                  read_fire;
@@ -107,12 +109,24 @@ module rudp_axi_regs
     end
   end
 
+  // Register the addresses
+  // Ready follows valid by one cycle, and the address must stay unchanged
+  // until it is accepted, so the copy taken at the edge that raises ready
+  // is the address of the transfer. Decoding the copy keeps the input ports
+  // off the word clock gates and the read multiplexer.
+  always_ff @(posedge axi_aclk) begin
+    if (s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~s_axi_bvalid)
+      write_address <= s_axi_awaddr;
+    if (s_axi_arvalid & ~s_axi_arready & ~s_axi_rvalid)
+      read_address <= s_axi_araddr;
+  end
+
   // Decode write address, unaligned ones unmapped
-  assign write_take = write_fire & s_axi_awaddr[1:0] == 2'd0;
-  assign write_index = s_axi_awaddr[11:2];
+  assign write_take = write_fire & write_address[1:0] == 2'd0;
+  assign write_index = write_address[11:2];
   assign write_top = write_index[9:3] == 7'd0 & write_index[2:0] != 3'd7;
   assign write_desc = write_index[9:6] == 4'd1 & write_index[3:0] < 4'(DESC_WORDS);
-  assign write_mapped = (write_top | write_desc) & s_axi_awaddr[1:0] == 2'd0;
+  assign write_mapped = (write_top | write_desc) & write_address[1:0] == 2'd0;
 
   always_ff @(posedge axi_aclk) begin
     if (write_fire)
@@ -184,12 +198,12 @@ module rudp_axi_regs
   end
 
   // Select read data
-  assign read_index = s_axi_araddr[11:2];
+  assign read_index = read_address[11:2];
 
   always_comb begin
     read_value = '0;
     read_mapped = 1'b1;
-    if (s_axi_araddr[1:0] != 2'd0) begin
+    if (read_address[1:0] != 2'd0) begin
       read_mapped = 1'b0;
     end else if (read_index[9:3] == 7'd0) begin
       case (read_index[2:0])

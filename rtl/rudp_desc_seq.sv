@@ -6,6 +6,7 @@ module rudp_desc_seq
   parameter int WINDOW_LLRS = 192
 ) (
   input  logic                     clk,
+  input  logic                     axi_aclk,
   input  logic                     rst,
   input  logic                     scan_en,
 
@@ -244,24 +245,17 @@ module rudp_desc_seq
   logic       abort_now;
   logic       ppdu_done;
 
-  // Configuration check
-  logic [RUS-1:0]                  check_format_bad;
-  logic [RUS-1:0]                  check_second_bad;
-  logic [RUS-1:0][3:0][10:0]       check_tone_end;
-  logic [RUS-1:0][12:0]            check_info_most;
-  logic [RUS-1:0][11:0]            check_repeat_most;
-  logic [RUS-1:0][11:0]            check_puncture_most;
-  logic [RUS-1:0][11:0]            check_parity_bits;
-  logic [RUS-1:0][3:0]             check_tones_bad;
-  logic [RUS-1:0]                  check_info_bad;
-  logic [RUS-1:0]                  check_repeat_bad;
-  logic [RUS-1:0]                  check_puncture_bad;
-  logic [RUS-1:0]                  check_format_bad_q;
+  // Configuration check and start image
   logic [RUS-1:0]                  check_refuse;
   logic                            check_ppdu_bad;
-  logic                            check_ppdu_bad_q;
-  logic                            check_ppdu_bad_r;
   logic                            check_ok;
+  logic [3:0]                      config_used;
+  logic                            image_ok;
+  logic [1:0]                      image_first;
+  desc_t                           image_first_desc;
+  logic [3:0]                      image_used;
+  logic [3:0]                      image_enabled;
+  logic                            image_single_symbol;
 
   // Shadows
   logic            shadow_clock;
@@ -462,56 +456,77 @@ module rudp_desc_seq
   end
 
   // Check each descriptor
-  // Four register stages keep the check off the start path. The
-  // configuration is stable for at least two cycles before a start request
-  // rises, and the start acts three cycles after it.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int d = 0; d < RUS; d++) begin
       desc_t descriptor;
+      logic format_bad;
+      logic second_bad;
+      logic tones_bad;
+      logic [10:0] tone_end;
+      logic [12:0] info_most;
+      logic [11:0] repeat_most;
+      logic [11:0] puncture_most;
+      logic [11:0] parity_bits;
+
       descriptor = desc_config[d];
-      check_format_bad[d] <= descriptor.seg_mask == 4'd0
+      format_bad = descriptor.seg_mask == 4'd0
         || !(descriptor.n_bpscs inside {4'd1, 4'd2, 4'd4, 4'd6, 4'd8, 4'd10, 4'd12})
         || !(descriptor.cw_len inside {11'd648, 11'd1296, 11'd1944})
         || descriptor.k_info >= descriptor.cw_len
         || descriptor.d_tm == 5'd0 || descriptor.rows == 10'd0
         || descriptor.n_sd == 10'd0 || descriptor.n_cw == 16'd0;
-      check_second_bad[d] <= (descriptor.second_mask & descriptor.seg_mask) != 4'd0
+      second_bad = (descriptor.second_mask & descriptor.seg_mask) != 4'd0
         && (descriptor.d_tm2 == 5'd0 || descriptor.rows2 == 10'd0 || descriptor.n_sd2 == 10'd0);
+      tones_bad = 1'b0;
       for (int g = 0; g < SEGMENTS; g++) begin
-        check_tone_end[d][g] <= 11'(descriptor.base[10*g +: 10])
+        tone_end = 11'(descriptor.base[10*g +: 10])
           + 11'(descriptor.second_mask[g] ? descriptor.n_sd2 : descriptor.n_sd);
-      end
-      check_info_most[d] <= 13'(descriptor.short_base) + 13'(descriptor.short_extra != 16'd0)
-        + 13'(descriptor.rep_base) + 13'(descriptor.rep_extra != 16'd0);
-      check_repeat_most[d] <= 12'(descriptor.rep_base) + 12'(descriptor.rep_extra != 16'd0);
-      check_puncture_most[d] <= 12'(descriptor.punc_base) + 12'(descriptor.punc_extra != 16'd0);
-      check_parity_bits[d] <= 12'(descriptor.cw_len) - 12'(descriptor.k_info);
-    end
-    check_ppdu_bad <= ppdu_config.n_sym == 10'd0 || ppdu_config.ru_enable == 4'd0;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < RUS; d++) begin
-      for (int g = 0; g < SEGMENTS; g++) begin
-        check_tones_bad[d][g] <= desc_config[d].seg_mask[g]
+        tones_bad |= descriptor.seg_mask[g]
           && (ppdu_config.seg_tones[10*g +: 10] == 10'd0
-              || check_tone_end[d][g] > 11'(ppdu_config.seg_tones[10*g +: 10]));
+              || tone_end > 11'(ppdu_config.seg_tones[10*g +: 10]));
       end
-      check_info_bad[d] <= check_info_most[d] > 13'(desc_config[d].k_info);
-      check_repeat_bad[d] <= check_repeat_most[d] > 12'(REP_LLRS);
-      check_puncture_bad[d] <= check_puncture_most[d] >= check_parity_bits[d];
-      check_format_bad_q[d] <= check_format_bad[d] || check_second_bad[d];
+      info_most = 13'(descriptor.short_base) + 13'(descriptor.short_extra != 16'd0)
+        + 13'(descriptor.rep_base) + 13'(descriptor.rep_extra != 16'd0);
+      repeat_most = 12'(descriptor.rep_base) + 12'(descriptor.rep_extra != 16'd0);
+      puncture_most = 12'(descriptor.punc_base) + 12'(descriptor.punc_extra != 16'd0);
+      parity_bits = 12'(descriptor.cw_len) - 12'(descriptor.k_info);
+      check_refuse[d] = format_bad || second_bad || tones_bad
+        || info_most > 13'(descriptor.k_info)
+        || repeat_most > 12'(REP_LLRS)
+        || puncture_most >= parity_bits;
     end
-    check_ppdu_bad_q <= check_ppdu_bad;
+    check_ppdu_bad = ppdu_config.n_sym == 10'd0 || ppdu_config.ru_enable == 4'd0;
   end
 
-  always_ff @(posedge clk) begin
+  // Find the segments the PPDU uses
+  always_comb begin
+    config_used = '0;
     for (int d = 0; d < RUS; d++) begin
-      check_refuse[d] <= check_format_bad_q[d] || check_tones_bad[d] != 4'd0
-        || check_info_bad[d] || check_repeat_bad[d] || check_puncture_bad[d];
+      if (ppdu_config.ru_enable[d]) begin
+        config_used |= desc_config[d].seg_mask;
+      end
     end
-    check_ppdu_bad_r <= check_ppdu_bad_q;
-    check_ok <= !check_ppdu_bad_r && (ppdu_config.ru_enable & check_refuse) == 4'd0;
+  end
+
+  // Register the start image on the AXI clock
+  // The check and the values taken at start depend on the configuration
+  // alone, which changes only by AXI writes. Computing them on axi_aclk gives
+  // them a whole AXI cycle and leaves only register-to-register paths, or a
+  // start select, between the clocks. The image follows a write at the next
+  // AXI edge, while a START request rises three AXI edges after the last
+  // write at the earliest.
+  always_ff @(posedge axi_aclk) begin
+    image_ok <= !check_ppdu_bad && (ppdu_config.ru_enable & check_refuse) == 4'd0;
+    image_first <= lowest_ru(ppdu_config.ru_enable);
+    image_first_desc <= desc_config[lowest_ru(ppdu_config.ru_enable)];
+    image_used <= config_used;
+    image_enabled <= ppdu_config.ru_enable;
+    image_single_symbol <= ppdu_config.n_sym == 10'd1;
+  end
+
+  // Take the check into the core clock
+  always_ff @(posedge clk) begin
+    check_ok <= image_ok;
   end
 
   // Take the start or abort
@@ -535,18 +550,6 @@ module rudp_desc_seq
   assign n_sym = shadow_ppdu.n_sym;
   assign seg_tones = shadow_ppdu.seg_tones;
   assign segment_used = used_mask;
-
-  // Find the segments the PPDU uses
-  logic [3:0] config_used;
-
-  always_comb begin
-    config_used = '0;
-    for (int d = 0; d < RUS; d++) begin
-      if (ppdu_config.ru_enable[d]) begin
-        config_used |= desc_config[d].seg_mask;
-      end
-    end
-  end
 
   // Track status bits
   always_comb begin
@@ -583,7 +586,7 @@ module rudp_desc_seq
       ppdu_clear <= start_accept || abort_now;
       ppdu_run <= start_accept || (ppdu_run && !abort_now && !ppdu_done);
       if (start_accept) begin
-        used_mask <= config_used;
+        used_mask <= image_used;
       end
     end
   end
@@ -634,7 +637,7 @@ module rudp_desc_seq
   // through the parameter pipeline back to back, takes the record of c as it
   // leaves, finds the successor piece and finally steps off the start.
   assign first_ru = lowest_ru(unfinished);
-  assign first_enabled = lowest_ru(ppdu_config.ru_enable);
+  assign first_enabled = image_first;
   assign prep_move = prep_step <= 3'd1 || (prep_step == 3'd2 && param_wait == 2'd1)
     || (prep_step == 3'd3 && param_wait == 2'd0);
   assign release_idle = !release_soon && !release_late && !release_valid;
@@ -680,7 +683,7 @@ module rudp_desc_seq
         prep_target <= first_enabled;
         prep_save <= 1'b0;
         symbol <= '0;
-        symbol_last <= ppdu_config.n_sym == 10'd1;
+        symbol_last <= image_single_symbol;
         in_symbol <= 1'b0;
         symbol_released <= 1'b0;
       end else begin
@@ -1095,11 +1098,11 @@ module rudp_desc_seq
   end
 
   // Load the working descriptor
-  // The first RU comes straight from the configuration, since the shadows
-  // load at the same edge.
+  // The first RU comes from the start image, since the shadows load at the
+  // same edge.
   always_ff @(posedge context_clock) begin
     if (start_accept) begin
-      work <= desc_config[first_enabled];
+      work <= image_first_desc;
     end else begin
       work <= shadow_desc[prep_target];
     end
@@ -1110,7 +1113,7 @@ module rudp_desc_seq
     if (rst) begin
       ru_finished <= '1;
     end else if (start_accept) begin
-      ru_finished <= ~ppdu_config.ru_enable;
+      ru_finished <= ~image_enabled;
     end else if (phase == PHASE_TURN && work_done) begin
       ru_finished[work_ru] <= 1'b1;
     end
