@@ -26,10 +26,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
-# Scan enable
-# Every scan flop takes its scan input while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Test mode
 # The tester drives reset straight through, around the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
@@ -46,6 +42,8 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_aclk]
 
 # Core ports and chains
+# scan_en is timed as a core input, since the tester changes it between
+# shift and capture at the shift clock.
 set core_inputs [get_ports {seg* dec_ready rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set core_outputs [get_ports -filter "direction == output" {dec_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set_input_delay {*}$core -max 3000 $core_inputs

@@ -333,4 +333,6 @@ Note the following limits of the models before you sign off a top with them:
 - The views are of the functional mode, with ``scan_en`` and ``test_mode``
   held low, so these two pins have no arcs. Neither have ``s_axi_bresp[0]``
   and ``s_axi_rresp[0]``, which are constant. Scan shift at the top is timed
-  on the netlist.
+  on the netlist. In the shift mode ``scan_en`` is timed as a ``clk`` input
+  with the budgets of the other test inputs (at most 3 ns after the mean
+  clock arrival, and at the earliest at it).

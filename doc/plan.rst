@@ -32,7 +32,13 @@ Clocks, resets and modes
 Both clocks come from one PLL with coincident rising edges, so paths between
 them are timed as synchronous paths and no synchronizer stands between them.
 Descriptors are copied into core shadow registers at START, so the read side
-never reads an AXI register that can change under it. Requests from the AXI
+never reads an AXI register that can change under it. The configuration
+check and the values that START loads (the first RU's descriptor, the first
+RU, the used segments) are computed from the AXI registers on ``axi_aclk``
+into a start image, so that only registered values, through at most the
+START select, cross to ``clk``. The image follows a write at the next AXI
+edge, and a START request rises three AXI edges after the last write at the
+earliest. Requests from the AXI
 domain (start, abort, status clears) are one-cycle pulses of ``axi_aclk``,
 which the core sees for exactly two cycles and detects by their rising edge.
 
@@ -57,7 +63,8 @@ tester.
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - both 10 ns (100 MHz)
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1; ``scan_en`` is timed as a ``clk`` input, since the
+       tester changes it between shift and capture
 
 Every flip-flop is a scan flip-flop in sixteen chains of at most 1,000
 flops, fourteen on ``clk`` and two on ``axi_aclk``. Synthesis gives 11,084

@@ -7,11 +7,12 @@ open_checkpoint $build/4_place.odb
 read_constraints $func_sdc
 # Free the scan enable
 # Its net reaches every flop, so it is buffered and repaired as an ordinary
-# input. It is constant in every signed-off mode, so its paths are false here.
+# input. Its setup is timed in the shift mode alone, at the shift clock, so
+# only its hold is timed here.
 # test_mode stays held, since timing the reset bypass at the core period
 # gave false failures of up to 967 ps on every reset and clock gate enable.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Estimate clock wires on M5
 # The platform's clock wire estimate is M1-like, about three times M5's
@@ -116,7 +117,7 @@ scan_order_by_leaf $reports/scan_chains.txt $reports/scan_chains_tree.txt
 set ::clock_tree_built 1
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Balance the leaves
@@ -421,7 +422,7 @@ report_insertion $reports/cts_insertion.txt
 # Port budgets follow the mean arrival, which the balance moved.
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 write_db $build/5_1_tree.odb
 report_worst_slack -max > $reports/cts_before_repair.rpt

@@ -7,11 +7,12 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 # Free the scan enable
 # Its net reaches every flop, so it is buffered and repaired as an ordinary
-# input. It is constant in every signed-off mode, so its paths are false here.
+# input. Its setup is timed in the shift mode alone, at the shift clock, so
+# only its hold is timed here.
 # test_mode stays held, since timing the reset bypass at the core period
 # gave false failures of up to 967 ps on every reset and clock gate enable.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Reduce layer capacity
 # Lower layers lose more, since pin access and the rails crowd them.
@@ -31,7 +32,7 @@ estimate_parasitics -global_routing
 # see, and a setup miss on dec_ready that sign-off did not have).
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_tns > $reports/grt_before_repair.rpt
 report_worst_slack -max >> $reports/grt_before_repair.rpt
 report_worst_slack -min >> $reports/grt_before_repair.rpt

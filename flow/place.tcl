@@ -7,12 +7,13 @@ read_constraints $func_sdc
 # Free the scan enable
 # Under case analysis the resizer leaves its net alone, though it reaches
 # every flop and clock gate, so it is buffered and repaired as an ordinary
-# input. It is constant in every signed-off mode, so its paths are false here.
+# input. Its setup is timed in the shift mode alone, at the shift clock, so
+# only its hold is timed here.
 # test_mode stays held, as in the later stages, since timing the reset bypass
 # at the core period gives false failures on every reset and clock gate
 # enable. The constraints are read again for the reports.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Replace the flops by scan flops
 source flow/scan.tcl
