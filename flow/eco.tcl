@@ -17,10 +17,11 @@ foreach corner {slow fast} {
 read_constraints $func_sdc
 
 # Free the scan enable
-# Shift paths are timed with it free, as in the earlier stages, and its own
-# paths are false since it is constant in every signed-off mode.
+# Shift paths are timed with it free, as in the earlier stages. Its own setup
+# is timed in the shift mode alone, at the shift clock, so only its hold is
+# timed here.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_tns > $reports/eco_before.rpt
 report_worst_slack -max >> $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt
@@ -262,7 +263,16 @@ dict for {name entry} $before {
 puts "eco: [llength $changed] new or resized cells, $removed removed"
 
 # Legalize the new and resized cells only
+# Each changed cell keeps one free site on either side. A hold buffer that
+# abutted a scan flop in r12 took the last access point of the flop's scan
+# input (DRT-1231), and the router stopped.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} {
     $inst setPlacementStatus PLACED
@@ -289,46 +299,18 @@ dict for {name net} $touched_nets {
 puts "eco: [dict size $touched_nets] nets to route again"
 
 # Route the changed nets
+# The route stops at its twelfth iteration, since the ECO route of r11
+# reached no violation at its fifth, and the stage then stops on what is
+# left. The router is never called again in this session after an error.
+# After r09's and r12's router stopped on a pin without access, a second
+# call in the same session ended every iteration with hundreds of
+# violations, mostly between untouched clock nets and the supply rails.
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-
-# Route, freeing pins that lost their access
-# The router can stop on a pin next to a new buffer that has no access point
-# left (DRT-1231), on a net that was not touched. That net's wires are
-# dropped and the route is run again.
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-    error "eco: detailed route failed: $message"
-  }
-  set slash [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  puts "eco: $pin has no access point, routing [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
+if {[check_antennas]} {
+  error "eco: the routed nets break antenna rules"
 }
 source flow/route_check.tcl
-route_out_violations $reports/eco_drc.rpt $route_args
 check_router_violations $reports/eco_drc.rpt
 
 # Fill the rows again

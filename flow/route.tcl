@@ -18,7 +18,6 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 source flow/route_check.tcl
-route_out_violations $reports/route_drc.rpt $route_args
 check_router_violations $reports/route_drc.rpt
 
 # Fill the rows
