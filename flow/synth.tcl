@@ -55,6 +55,12 @@ foreach lib $slow_libs {
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
   -constr $constraints -D $clock_period_ps
 splitnets
+
+# Sort the design by name
+# splitnets adds the new wires in the order of their memory addresses, which
+# changes from run to run, and opt_clean and insbuf name their buffers in
+# that order.
+sort
 opt_clean -purge
 
 # Tie constants and buffer feedthroughs
