@@ -6,7 +6,8 @@ readers who had no part in it, who worked concrete cases through it and
 reported only faults they could show. A second reading of the plan added
 three cases (R1 to R3). The revised plan (word offsets, the repetition store,
 the six-register read pipeline, the virtual occupancy rule and the loss
-queue) was reviewed again in the same way, which gave X1 to X10. Each row gives the failing case, its severity, the fix
+queue) was reviewed again in the same way, which gave X1 to X10. Rows X11
+to X14 are faults that runs of the flow showed after release 1.1. Each row gives the failing case, its severity, the fix
 now in the plan or the Interface specification, and the test or run that
 covers it. Bench runs are those of ``tb/rudp_tb.sv``; their status is in the
 README.
@@ -159,10 +160,10 @@ README.
        plan now holds whole codewords in a store macro beside the finisher,
        since the free page words 245 to 255 have no free port cycle and no
        240-bit return path. The store is built in RTL with its model,
-       cases and bench runs, merged with the X3 change on the branch
-       ``x2merge`` (89,277 cells), and placed in the frozen outline on the
-       branch ``x2flow``, which run r10 took to global route. It is not
-       routed or signed off, so the layout's refusal stands.
+       cases and bench runs was synthesized with the X3 change to 89,277
+       cells and placed in the frozen outline, and run r10 took it to
+       global route. That work did not land: main holds neither the store
+       RTL nor its placement, so the refusal stands.
      - run ``axi`` (refusal above 96); model tests and the cases
        ``rep_psdu28`` and ``rep_worst`` for the model only; listed as open in
        the README
@@ -238,6 +239,52 @@ README.
      - minor
      - ``irq`` is a register on ``axi_aclk``.
      - sign-off timing of ``irq``
+   * - X11
+     - The START check and the START loads (``u_seq.check_*``,
+       ``u_seq.work``) took AXI registers through adders, compares and a
+       4:1 select into ``clk`` registers in one core period. These paths
+       decided setup in r08, r09, r11 and r12 (-14.8 ps in r12 before its
+       ECO, +0.08 ps in r11 after it), closed only by threshold swaps.
+     - serious
+     - The check and the START loads are computed on ``axi_aclk`` into a
+       start image, and only its registers cross to ``clk``, through at
+       most the START select (the plan's clock section). The configuration
+       changes only by AXI writes, and START rises three AXI edges after
+       the last one at the earliest.
+     - runs ``axi`` (every refusal), ``x4_reset_matrix``, ``x7_start_reset``
+       and every run that starts a PPDU; sign-off timing of r13
+   * - X12
+     - The AXI4-Lite write and read addresses were decoded from the ports in
+       the cycle of the handshake, into the word clock gate enables and the
+       read data select: -10.4 ps (``s_axi_awaddr[9]``) and -8.0 ps
+       (``s_axi_araddr[7]``) before the ECOs of r12 and r11.
+     - minor
+     - Each address is registered at the edge that raises ready, one cycle
+       before the handshake, when AXI4-Lite already holds it stable. The
+       ports see no change (Interface specification, AXI4-Lite).
+     - runs ``axi``, ``x4_reset_matrix``, ``x9_end_edge``; sign-off timing
+       of r13
+   * - X13
+     - ``scan_en`` was held by case analysis in both modes, so the delay of
+       its tree to the scan flops and clock gates was timed nowhere. Timed
+       on r11's final database it misses hold by 46.4 ps at SS into
+       ``u_regs.s_axi_arready``, whose ``axi_aclk`` tree is 100 ps later
+       than the ``clk`` mean that its budget counts from.
+     - serious
+     - The shift mode times ``scan_en`` as a ``clk`` input with the other
+       test inputs' budgets, and the flow repairs its hold (its setup at
+       the core period is false in the flow only).
+     - sign-off timing, shift mode, of r13
+   * - X14
+     - The ECO's hold buffer abutting a scan flop took the last access point
+       of its scan input (DRT-1231). The router, called again in the same
+       session, ended 64 iterations and a further call at 530 violations
+       on nets that the ECO never touched (r12).
+     - serious
+     - New and resized cells keep a free site on either side. The ECO route
+       stops at twelve iterations, is never called again in a session, and
+       the stage stops without writing its database on any violation.
+     - ECO stage of r13
 
 End of PPDU
 -----------

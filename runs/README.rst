@@ -133,7 +133,7 @@ beside this table.
      - 13,209
      - 8,070 tree, 9,256 global route, 9,330 final (8.8% of cells)
    * - r10
-     - b9fef91 on branch ``x2flow`` (RTL with the repetition store)
+     - b9fef91, not on main (RTL with the repetition store)
      - global route, stopped by plan; global route again at b5613f7
      - -46.4; -31.6 with the constraints read on the wires
      - -2,007; -1,781

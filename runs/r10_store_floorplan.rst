@@ -4,10 +4,10 @@ r10: the repetition store in the frozen outline, to global route
 Run r10 took the RTL with the whole-codeword repetition store (review row
 X2) and the unequal-subblock MRUs (review row X3) through placement, the
 clock tree and global route, to judge the seventeenth SRAM macro in the
-frozen outline. It ran on the branch ``x2flow`` at commit b9fef91, which
-merges the store RTL (branch ``x2merge``, bench, coverage and mutants passed
-there) with a floorplan that places the store. It was stopped after global
-route by plan, and nothing from it is on the main line's layout.
+frozen outline. It ran at commit b9fef91, which merged the store RTL (bench,
+coverage and mutants passed on it) with a floorplan that places the store.
+That commit and the store RTL never landed on main and are not in this
+repository. The run was stopped after global route by plan.
 
 Floorplan
 ---------
@@ -99,8 +99,8 @@ Global route again, constraints read on the wires
 
 After commit 13b6050 (global route reads the constraints again after its
 first estimate, so that the port budgets count from the register that
-sign-off picks; see ``r11_clean_checkout.rst``), the branch took main in
-(b5613f7) and ``make grt`` ran again on r10's tree database; no earlier
+sign-off picks; see ``r11_clean_checkout.rst``), main was merged into the
+store work (b5613f7, also not in this repository) and ``make grt`` ran again on r10's tree database; no earlier
 stage had changed inputs.
 
 .. list-table::

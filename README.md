@@ -167,16 +167,17 @@ Open:
 - Hold buffers are 9,330 of r11's 105,535 cells (8.8%; r08 7.5%), counted
   in the database by `make hold-count`, not the few percent aimed at. The
   count that `repair_timing` prints is lower than the database's.
-- Repetition longer than 96 LLRs per codeword is refused by the layout's
-  RTL. The LDPC encoding process repeats up to 1,916 bits per codeword (the
+- Repetition longer than 96 LLRs per codeword is refused (review row X2).
+  The LDPC encoding process repeats up to 1,916 bits per codeword (the
   Interface specification's table, from `model/repetition_bound.py`). The
-  whole-codeword store in a seventeenth SRAM macro is merged with the X3
-  RTL on the branch `x2merge` (89,277 cells; bench, coverage and mutants
-  pass there), and the branch `x2flow` places it in the frozen outline.
-  Run r10 took that design to global route with no overflow, at 50.42%
-  starting utilization against the specified 48%; with the constraints
-  read on the wires its global route misses setup by 31.6 ps on
-  `dec_ready` into the address generators. It is not routed or signed off.
+  plan holds whole codewords in a seventeenth SRAM macro beside the
+  finisher. That store was built in RTL with the X3 change (89,277 cells;
+  bench, coverage and mutants passed) and placed in the frozen outline, and
+  run r10 took it to global route with no overflow, at 50.42% starting
+  utilization against the specified 48%, missing setup by 31.6 ps on
+  `dec_ready` into the address generators (`runs/r10_store_floorplan.rst`).
+  Neither the store RTL nor its placement is on main; they must be written
+  again from the plan.
 - DRC runs on the 245 of 1,225 windows that the command draws. A second
   draw (`--seed 1`) on r08's final database passed too; which windows the
   two draws share was not found. No second draw was made on r11.
@@ -188,7 +189,7 @@ outline of that freeze joined the specification's limits (die 483.408 x
 243.810 um, core 479.088 x 239.490 um at (2.160, 2.160) um, die area at most
 117,860 um2). The floorplan takes this outline from `flow/settings.tcl` and
 the layout check reports the starting utilization in it against the
-specified 48%. Four changes were made after the freeze, each for a review
+specified 48%. Six changes were made after the freeze, each for a review
 row or a run:
 
 | Change | Reason | Cells after synthesis |
@@ -197,6 +198,8 @@ row or a run:
 | proportional segment order for MRUs with unequal subblocks | review row X3 | 92,602 |
 | a START at the first edge out of reset is lost; an abort at the done edge leaves STATUS.done set | review rows X7 and X9, misses of the bench runs `x7_start_reset` and `x9_end_edge` | 88,801 alone |
 | one clock gate per stream half of each writer pack lane | r07, a lane gate clocked far ahead of its enable registers (-304 ps at the tree) | not synthesized alone |
+| START check and START loads computed on `axi_aclk` into a start image, only registers crossing to `clk` | review row X11: these paths decided setup in r08, r09, r11 and r12 (-14.8 ps in r12 before its ECO) | 92,868 with the next change |
+| AXI4-Lite addresses registered at the edge that raises ready | review row X12: `s_axi_awaddr` into the word clock gates and `s_axi_araddr` into the read data select (-10.4 and -8.0 ps before the ECOs of r12 and r11) | 92,868 with the change above |
 
 Together they synthesize to 92,905 cells in the synthesis report (92,889 as `signoff` counts them, 10,850 um2), a starting
 utilization of 48.40% in the frozen core.
