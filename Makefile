@@ -122,9 +122,22 @@ $(FLOW)/5_grt.odb: $(SUMS)/grt.sum
 $(FLOW)/6_route.odb: $(SUMS)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
+# Repair on the extracted routed design, in rounds
+# A round that routes cells again writes 6_eco_N.odb, which the next round
+# reads on its own extraction; a round that meets timing writes 6_eco.odb.
 $(FLOW)/6_eco.odb: $(SUMS)/eco.sum
-	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/6_eco_extract.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	rm -f $@ $(FLOW)/6_eco_1.odb $(FLOW)/6_eco_2.odb
+	ECO_EXTRACT_DB=$(FLOW)/6_route.odb ECO_EXTRACT_SPEF=$(FLOW)/6_eco_before.spef \
+	  $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/6_eco_extract.log
+	ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	for round in 2 3; do \
+	  [ -f $@ ] && break; \
+	  previous=$$((round - 1)); \
+	  ECO_EXTRACT_DB=$(FLOW)/6_eco_$$previous.odb ECO_EXTRACT_SPEF=$(FLOW)/6_eco_$$previous.spef \
+	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/6_eco_extract_$$round.log; \
+	  ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_$$round.log; \
+	done
+	test -f $@
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(SUMS)/final.sum
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log

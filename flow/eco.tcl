@@ -1,7 +1,29 @@
 # Timing ECO on the routed design
 
 source flow/settings.tcl
-open_checkpoint $build/6_route.odb
+
+# Pick the round
+# Each round reads the design on freshly extracted wires. A round that meets
+# timing by threshold swaps alone, which keep every wire, writes the final
+# database. A round that must place and route cells writes its own, which
+# the next round reads again, since the router also moves wires of nets
+# that it was not asked to route: in r13 the 80-load select net of the
+# window (net13430) gained 2% of resistance beside the new hold buffers, and
+# the window's select paths fell from 0.0 ps after the swaps to -21.1 ps.
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+set eco_rounds 3
+if {$eco_round == 1} {
+  set eco_in $build/6_route.odb
+  set eco_spef $build/6_eco_before.spef
+} else {
+  set eco_in $build/6_eco_[expr {$eco_round - 1}].odb
+  set eco_spef $build/6_eco_[expr {$eco_round - 1}].spef
+}
+set eco_out $build/6_eco.odb
+open_checkpoint $eco_in
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
@@ -12,7 +34,7 @@ set ::clock_tree_built 1
 # tree without wires: it repaired a dec_ready setup miss that sign-off did
 # not have and left hold misses of up to 7.7 ps at the segment ports.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_eco_before.spef
+  read_spef -corner $corner $eco_spef
 }
 read_constraints $func_sdc
 
@@ -22,11 +44,12 @@ read_constraints $func_sdc
 # timed here.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-report_tns > $reports/eco_before.rpt
-report_worst_slack -max >> $reports/eco_before.rpt
-report_worst_slack -min >> $reports/eco_before.rpt
-report_checks -path_delay max -group_path_count 5 -corner slow -digits 1 >> $reports/eco_before.rpt
-report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $reports/eco_before.rpt
+set eco_report $reports/eco_${eco_round}_before.rpt
+report_tns > $eco_report
+report_worst_slack -max >> $eco_report
+report_worst_slack -min >> $eco_report
+report_checks -path_delay max -group_path_count 5 -corner slow -digits 1 >> $eco_report
+report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $eco_report
 
 # Keep the routed design if it meets timing
 # Detailed routing after any change takes about as long as the first route,
@@ -34,11 +57,11 @@ report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $rep
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew misses" [expr {$setup_slack * 1e12}] \
-  [expr {$hold_slack * 1e12}] $slew_misses]
+puts [format "eco: round %d, worst setup %.1f ps, worst hold %.1f ps, %d slew misses" $eco_round \
+  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses]
 if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_misses} {
   puts "eco: nothing to repair"
-  write_db $build/6_eco.odb
+  write_db $eco_out
   exit
 }
 
@@ -197,16 +220,21 @@ for {set round 0} {$round < 3 && $hold_slack < 0} {incr round} {
   }
 }
 if {$hold_slack >= 0 && $setup_slack >= 0 && !$slew_misses} {
-  write_db $build/6_eco.odb
+  write_db $eco_out
   exit
+}
+if {$eco_round >= $eco_rounds} {
+  error [format "eco: round %d leaves setup %.1f ps, hold %.1f ps and %d slew misses after its swaps" $eco_round \
+    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses]
 }
 
 # Repair the rest by sizing and buffers
 # New and larger cells need places and wires, so from here the changed nets
 # are routed again. Setup gets the repair's moves except buffer removal
 # and pin swaps, which would change the nets of cells that keep their wires.
-# Margins of 3 ps for setup and 2 ps for hold cover the wires that are
-# routed again, which the repair can only estimate.
+# Margins of 3 ps for setup and 5 ps for hold cover the wires that are
+# routed again, which the repair can only estimate. r13's hold buffers,
+# repaired to +2.0 ps on their global routes, read -2.45 ps once routed.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match FILLER* $master] && ![string match DECAP* $master]} {
@@ -238,19 +266,26 @@ proc repair_around_torn_routes {args} {
 if {[sta::worst_slack_cmd max] < 0} {
   repair_around_torn_routes -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 }
-repair_around_torn_routes -hold -hold_margin 2
+repair_around_torn_routes -hold -hold_margin 5
 
 # Find new, resized and removed cells
+# A threshold swap keeps its footprint and pins, so a cell that the repair
+# only swapped keeps its place and its wires.
 set changed {}
 set touched_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    set old [lindex [dict get $before $name] 0]
+    regsub {_ASAP7_75t_(R|L|SL)$} $old "" old_base
+    regsub {_ASAP7_75t_(R|L|SL)$} $master "" new_base
+    if {$old_base eq $new_base} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+      continue
     }
-    continue
   }
   lappend changed $inst
 }
@@ -260,7 +295,7 @@ dict for {name entry} $before {
     incr removed
   }
 }
-puts "eco: [llength $changed] new or resized cells, $removed removed"
+puts "eco: [llength $changed] new or resized cells, $removed removed, threshold swaps kept in place"
 
 # Legalize the new and resized cells only
 # Each changed cell keeps one free site on either side. A hold buffer that
@@ -324,4 +359,4 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $build/6_eco.odb
+write_db $build/6_eco_$eco_round.odb
