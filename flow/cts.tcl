@@ -105,6 +105,55 @@ foreach net [$block getNets] {
   puts "trunk leaf: [llength $sinks] registers of [$net getName] on $name"
   incr trunk_leaves
 }
+
+# Give far registers on leaf nets a buffer of their own
+# The clustering left the AXI interrupt register of r13 on a leaf net 69 um
+# from its driver, and the routed wire took its clock pin to 63.4 ps of slew
+# at TT, with four other pins over 60 ps. r13's tree had six registers
+# farther than 55 um from their driver.
+# Each such register moves to a buffer placed beside it.
+set far_distance 55.0
+set far_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver_x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
+  if {$driver_x eq ""} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match ICG* $master]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu $far_distance]} {
+      continue
+    }
+    set name "clock_far_$far_leaves"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "far leaf: [$inst getName] of [$net getName] on $name"
+    incr far_leaves
+  }
+}
 detailed_placement
 
 # Order the chains along the tree
