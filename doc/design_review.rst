@@ -7,7 +7,7 @@ reported only faults they could show. A second reading of the plan added
 three cases (R1 to R3). The revised plan (word offsets, the repetition store,
 the six-register read pipeline, the virtual occupancy rule and the loss
 queue) was reviewed again in the same way, which gave X1 to X10. Rows X11
-to X14 are faults that runs of the flow showed after release 1.1. Each row gives the failing case, its severity, the fix
+to X16 are faults that runs of the flow showed after release 1.1. Each row gives the failing case, its severity, the fix
 now in the plan or the Interface specification, and the test or run that
 covers it. Bench runs are those of ``tb/rudp_tb.sv``; their status is in the
 README.
@@ -274,7 +274,8 @@ README.
      - The shift mode times ``scan_en`` as a ``clk`` input with the other
        test inputs' budgets, and the flow repairs its hold (its setup at
        the core period is false in the flow only).
-     - sign-off timing, shift mode, of r13
+     - sign-off timing of r13: the shift mode times ``scan_en``, and no
+       miss in either mode starts at it
    * - X14
      - The ECO's hold buffer abutting a scan flop took the last access point
        of its scan input (DRT-1231). The router, called again in the same
@@ -284,7 +285,29 @@ README.
      - New and resized cells keep a free site on either side. The ECO route
        stops at twelve iterations, is never called again in a session, and
        the stage stops without writing its database on any violation.
-     - ECO stage of r13
+     - ECO stage of r13: no pin lost its access, and the route of its 121
+       nets ended clean at its fifth iteration
+   * - X15
+     - The router also moves wires of nets that the ECO did not drop. In
+       r13 the window's 80-load select net gained 2% of resistance beside
+       new hold buffers, and the window's select paths fell from 0.0 ps
+       after the ECO's swaps to -21.1 ps; its hold buffers, repaired to
+       +2 ps on their global routes, read -2.45 ps once routed.
+     - serious
+     - The ECO runs in up to three rounds, each on a fresh extraction. A
+       round that meets timing by threshold swaps writes the final
+       database; one that must route writes its own for the next round.
+       Hold buffers are repaired with a 5 ps margin.
+     - the next clean-checkout run; rounds 2 and 3 tried on r13's first
+       round (``runs/r13_clean_checkout.rst``)
+   * - X16
+     - The tree's clustering left ``u_regs.irq``, placed at the west edge
+       beside its pin, on a leaf net 69 um from its driver: 63.4 ps of clock
+       pin slew at TT against 60 in r13.
+     - serious
+     - Every register farther than 55 um from its clock driver gets a
+       buffer of its own beside it.
+     - the next clean-checkout run; tree stage tried on r13's placement
 
 End of PPDU
 -----------

@@ -121,17 +121,6 @@ beside this table.
      - 105,479 placed
      - not measured
      - 8,360 tree, 9,168 global route, 9,259 final (8.8% of cells)
-   * - r11
-     - clean clone of 13b6050, ``make signoff`` from an empty ``build/``
-     - SIGNOFF PASS, all project checks passed
-     - +0.08 (extracted; -60.1 before the ECO)
-     - 0
-     - +1.1 (extracted)
-     - 0
-     - 0 router, DRC clean
-     - 105,535 placed
-     - 13,209
-     - 8,070 tree, 9,256 global route, 9,330 final (8.8% of cells)
    * - r10
      - b9fef91, not on main (RTL with the repetition store)
      - global route, stopped by plan; global route again at b5613f7
@@ -143,6 +132,28 @@ beside this table.
      - 89,277 (synthesis)
      - 10,372 (synthesis)
      - 6,898 tree, 7,433 global route
+   * - r11
+     - clean clone of 13b6050, ``make signoff`` from an empty ``build/``
+     - SIGNOFF PASS, all project checks passed
+     - +0.08 (extracted; -60.1 before the ECO)
+     - 0
+     - +1.1 (extracted)
+     - 0
+     - 0 router, DRC clean
+     - 105,535 placed
+     - 13,209
+     - 8,070 tree, 9,256 global route, 9,330 final (8.8% of cells)
+   * - r12
+     - clean clone of 4551362 (release 1.1), ``make signoff``
+     - ECO, stopped after 5 h 18 min with 530 router violations
+     - -14.8 before the ECO, +0.1 after its swaps
+     - -177 (global route)
+     - -9.7 before the ECO, -4.9 after its swaps
+     - 0
+     - 530 left by the ECO's router
+     - not noted
+     - not noted
+     - not noted
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

@@ -14,17 +14,27 @@ The picture is the final database of run r11 (pages in blue, flops yellow,
 logic green, buffers orange, clock gates magenta, pins red on the south and
 west edges).
 
-The design is **signed off on run r11**: `make signoff RECORD=1`, run as
-one command in a fresh clone of commit 13b6050 with an empty `build/`,
-rebuilt the layout from RTL to GDS in 4 hours, passed all ten of the
-project's own checks and ended in SIGNOFF PASS for `rudp` (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record had nothing to judge).
-`runs/signoff.csv` is that run's record (`runs/r11_clean_checkout.rst`).
-The margins are thin (setup +0.08 ps, hold +1.1 ps), and synthesis is not
-repeatable, so another clean checkout is another sample of the flow and
-may land on either side of zero (see the open list). The earlier sign-off
-on run r08 (release 1.0) was made in a working build folder; run r09, the
-first clean-checkout attempt, did not pass.
+The design is **signed off on run r11** (release 1.1): `make signoff
+RECORD=1`, run as one command in a fresh clone of commit 13b6050 with an
+empty `build/`, rebuilt the layout from RTL to GDS in 4 hours, passed all
+ten of the project's own checks and ended in SIGNOFF PASS for `rudp` (28
+checks passed; frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge). `runs/signoff.csv` is that run's record
+(`runs/r11_clean_checkout.rst`).
+
+A clean checkout of release 1.1 does not rebuild that result. Run r12,
+`make signoff` in a fresh clone of 4551362, synthesized another netlist and
+stopped in the ECO, whose router lost a pin's access point and then ended
+at 530 violations (`runs/r12_rebuild_1_1.rst`). Release 1.2 is to make the
+rebuild dependable with the function of 1.1. Its first candidate, commit
+5ed1251, has the start image and registered AXI addresses (review rows X11
+and X12), a timed `scan_en` (X13), an ECO that keeps pin access and stops
+on a failed route (X14) and a repeatable synthesis. Its clean-checkout run
+r13 ended in SIGNOFF FAIL (setup -21.1 ps, hold -2.45 ps, clock pin slew
+63.4 ps at TT against 60), so release 1.2 is not tagged yet
+(`runs/r13_clean_checkout.rst`). The ECO rounds and the clock tree change
+that answer r13 (review rows X15 and X16) are on main and have not run
+from a clean checkout.
 
 ## Targets and results
 
@@ -135,38 +145,49 @@ Closed:
   without supplies, SPEF, and a stand-alone SDC per corner.
 - The integration guide (`doc/integration.rst`) and the page placement
   record (`doc/macros.rst`, with a table written from the final database).
-- The rebuild from a clean checkout: run r11, `make signoff` from an empty
-  `build/`, ended in SIGNOFF PASS with every project check passing,
-  including the hand-off views built and read back from that checkout.
-  The flow's stages now read the parasitics before the constraints, so that
-  their port budgets count from the same register as sign-off's, and on
-  r09's database the flow's setup figure equals sign-off's to 0.1 ps.
+- The rebuild of release 1.1 from a clean checkout, run r11: `make signoff`
+  from an empty `build/` ended in SIGNOFF PASS with every project check
+  passing, including the hand-off views built and read back from that
+  checkout.
+- Repeatable synthesis: `flow/synth.tcl` sorts the design after
+  `splitnets`, which added its wires in the order of their memory
+  addresses. Four syntheses at four checkout paths, and r13's clean and
+  working checkouts, gave byte-identical netlists, and floorplan, grid and
+  placement repeated byte for byte at 8 threads (`runs/r13_clean_checkout.rst`).
+- The configuration and AXI address paths (review rows X11 and X12): no
+  such path was among the worst at any stage of r13, where they had decided
+  setup in r08, r09, r11 and r12.
+- `scan_en` is timed in the shift mode (review row X13), and in r13 no miss
+  in either mode starts at it.
 
 
 Open:
-- Synthesis is not repeatable: it connects 40 buffers of the address
-  generators' kept walk state in another order from one run to the next
-  (same cells and area), so every clean checkout places and routes a new
-  sample. The first difference appears after `splitnets`, on a design that
-  is identical when written out after `abc`; one parsing thread, a design
-  read back from its own RTLIL and address space randomization off did not
-  remove it (`runs/r11_clean_checkout.rst`).
-- The margins are thin. r11 passed setup by 0.08 ps and hold by 1.1 ps;
-  r09, the same flow before the constraint read order was fixed, missed by
-  2.4 and 7.7 ps. The configuration paths from `axi_aclk` to `clk` and the
-  `dec_ready` paths into the address generators decide setup in every run,
-  and the segment port registers decide hold, so another clean checkout
-  can miss.
-- The `clk` tree is 550 to 625 ps deep at SS after extraction in r11, about
-  70% of the period. The flow balances gated groups and leaves by delay
+- Release 1.2 is not signed off. Its candidate run r13 missed setup by
+  21.1 ps (`u_window.place_select[31]` into the window, after the ECO's
+  route moved parts of the untouched 80-load select net), hold by 2.45 ps
+  at FF (the writers' `in_tone` to their lane registers) and clock pin slew
+  at TT (63.4 ps at `u_regs.irq`, 69 um from its leaf driver). The ECO now
+  runs in rounds on fresh extractions and the tree buffers far registers
+  (review rows X15 and X16). On r13's first-round database the second
+  round closed setup by threshold swaps (+0.6 ps) but not hold (-2.5 ps),
+  and routed 312 nets for it; the third round's result is in the run
+  record. Neither change has run from a clean checkout.
+- The tree stage does not repeat byte for byte: `optimize_mirroring` turns
+  six stacked `axi_aclk` balance buffers one way or the other from run to
+  run, with every tree report identical. Global route and later stages
+  were not compared between checkouts.
+- `dec_ready` into the address generators and the window's select
+  registers decide setup at SS, with the capture clocks 87 to 90 ps
+  earlier than the register that the port budgets count from (r13).
+- The `clk` tree is 516 to 584 ps deep at SS after extraction in r13, about
+  67% of the period. The flow balances gated groups and leaves by delay
   buffers on placement estimates; a tree designed around the clock gates,
-  with the lane gates cloned near their enable logic, is not built. On
-  trees this deep the 5% derate alone costs the paths between `clk` and
-  `axi_aclk` about 60 ps, and their hold buffers (on the launch side,
-  shared with setup-critical branches) cost them more.
+  with the lane gates cloned near their enable logic, is not built.
 - Hold buffers are 9,330 of r11's 105,535 cells (8.8%; r08 7.5%), counted
   in the database by `make hold-count`, not the few percent aimed at. The
-  count that `repair_timing` prints is lower than the database's.
+  count that `repair_timing` prints is lower than the database's. r13's
+  tree inserted 1,063 more than r11's, which goes with the hold of
+  `scan_en` that the flow now repairs.
 - Repetition longer than 96 LLRs per codeword is refused (review row X2).
   The LDPC encoding process repeats up to 1,916 bits per codeword (the
   Interface specification's table, from `model/repetition_bound.py`). The
@@ -180,7 +201,7 @@ Open:
   again from the plan.
 - DRC runs on the 245 of 1,225 windows that the command draws. A second
   draw (`--seed 1`) on r08's final database passed too; which windows the
-  two draws share was not found. No second draw was made on r11.
+  two draws share was not found. No second draw was made on r11 or r13.
 
 ## RTL freeze and the changes after it
 
