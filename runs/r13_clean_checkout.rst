@@ -159,7 +159,34 @@ which keep every wire. If the second round leaves a miss, the stage stops
 without writing ``6_eco.odb``. A cell that the repair only swapped is also
 kept in place with its wires (no cell of r13 was resized otherwise).
 
-WHAT_THE_ROUND_2_TRIAL_GAVE
+The rounds were tried on r13's own first-round database (its
+``6_eco.odb`` taken as ``6_eco_1.odb``), in the working checkout, at 8
+threads::
+
+    eco: round 2, worst setup -21.1 ps, worst hold -2.5 ps, 0 slew misses
+    eco: 60 threshold swaps, worst setup 0.6 ps, worst hold -2.5 ps
+    eco: hold swaps round 0, 2 cells slower, worst hold -2.5 ps
+    [INFO RSZ-0032] Inserted 159 hold buffers.
+    eco: 312 nets to route again
+    [INFO DRT-0199]   Number of violations = 1136.   (then 281, ..., 0)
+    eco: round 3, worst setup 1.9 ps, worst hold -3.1 ps, 0 slew misses
+    Error: eco.tcl, 229 eco: round 3 leaves setup 1.9 ps, hold -3.1 ps and 0 slew misses after its swaps
+
+Threshold swaps on fresh wires closed the window's setup, and it held
+(+1.9 ps) through the second route. Hold did not close. The worst hold
+path is the same in every round, a writer's port register into its lane
+register through one NOR2, with the capture clock 83 ps after the launch
+at FF (311.9 against 394.5 ps, the lane register behind its lane clock
+gate)::
+
+    u_writer_g0.in_tone[3]$_DFF_P_/QN  ->  _139678_ (NOR2x1_ASAP7_75t_R)  ->  u_writer_g0.gen_lane[1].lane_value[3]$_SDFF_PN0_/D
+
+The hold repair reported every endpoint at its margin in both rounds (+2
+and +5 ps), yet no buffer stands on this path in the routed database, and
+its slack read -2.45 ps after round 1 and -3.1 ps after round 2. Why the
+repair counts the path as met was not found. The stage stops there, as it
+should, without writing ``6_eco.odb``; the final stage and sign-off were
+not run on the trial.
 
 Sign-off
 --------

@@ -168,10 +168,12 @@ Open:
   at FF (the writers' `in_tone` to their lane registers) and clock pin slew
   at TT (63.4 ps at `u_regs.irq`, 69 um from its leaf driver). The ECO now
   runs in rounds on fresh extractions and the tree buffers far registers
-  (review rows X15 and X16). On r13's first-round database the second
-  round closed setup by threshold swaps (+0.6 ps) but not hold (-2.5 ps),
-  and routed 312 nets for it; the third round's result is in the run
-  record. Neither change has run from a clean checkout.
+  (review rows X15 and X16). Tried on r13's first-round database, the
+  second round closed setup by threshold swaps and the third read setup
+  +1.9 ps, but hold stayed at -3.1 ps on the writers' port register into a
+  lane register (83 ps of clock skew at FF), on which the hold repair
+  reported its margin met and placed no buffer. The stage stops there.
+  Neither change has run from a clean checkout.
 - The tree stage does not repeat byte for byte: `optimize_mirroring` turns
   six stacked `axi_aclk` balance buffers one way or the other from run to
   run, with every tree report identical. Global route and later stages
@@ -258,7 +260,11 @@ feedback, in `build/ci`) with the floorplan and scan check and its three
 planted faults, and `signoff --early`, and ends with a line of passed and
 failed counts. `.ci/run` installs what it needs and runs `make ci`; from a
 fresh clone of commit e74cf7f (release 1.1) with an empty home folder it
-passed all six steps in 1,038 s.
+passed all six steps in 1,038 s. On commit 4b9789a, in a fresh clone with
+an empty home folder, its steps were run one by one and passed (model
+test, four-state check, latency on the RTL, flow through placement with
+its faults in 620 s, `signoff --early`); the bench step ran on b25d786,
+whose RTL, bench and sign-off configuration are the same, and passed.
 
 `make signoff` takes hours. After the stages it runs the scan shift test and
 its planted fault, the layout check on the final database, the four-state
