@@ -154,6 +154,17 @@ beside this table.
      - not noted
      - not noted
      - not noted
+   * - r13
+     - clean clone of 5ed1251, ``make signoff`` from an empty ``build/``
+     - SIGNOFF FAIL (slack, clocks), 9 of 10 project checks passed
+     - -21.1 (extracted; -29.1 before the ECO)
+     - -541
+     - -2.45 (extracted)
+     - 0
+     - 0 router, DRC clean on the windows drawn
+     - 104,502 placed
+     - 12,892
+     - 9,711 final (9.3% of cells; 9,133 printed at the tree)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

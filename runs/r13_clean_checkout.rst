@@ -248,4 +248,4 @@ The tree's clustering took the register into that leaf, and the flow's
 trunk check, which looks at a leaf's centre, passed it.
 
 ``runs/signoff.csv`` stays the record of r11; r13's record was written in
-its checkout only.
+its checkout only. ``runs/r13_route.png`` is r13's final database.

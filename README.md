@@ -188,8 +188,9 @@ Open:
 - Hold buffers are 9,330 of r11's 105,535 cells (8.8%; r08 7.5%), counted
   in the database by `make hold-count`, not the few percent aimed at. The
   count that `repair_timing` prints is lower than the database's. r13's
-  tree inserted 1,063 more than r11's, which goes with the hold of
-  `scan_en` that the flow now repairs.
+  final database holds 9,711 of 104,502 (9.3%), and its tree inserted
+  1,063 more than r11's, which goes with the hold of `scan_en` that the
+  flow now repairs.
 - Repetition longer than 96 LLRs per codeword is refused (review row X2).
   The LDPC encoding process repeats up to 1,916 bits per codeword (the
   Interface specification's table, from `model/repetition_bound.py`). The
