@@ -488,7 +488,24 @@ set hold_margin 4
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Mirror cells for shorter wires, the balance buffers held
+# The balance buffers start at one point and drive one another, so either
+# orientation gives them the same wire length, and optimize_mirroring chose
+# differently from run to run on identical placements (r13 against the
+# working checkout: six axi_aclk balance buffers flipped, all tree reports
+# equal). They keep the orientation that legalization gave them.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match *_balance_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 optimize_mirroring
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

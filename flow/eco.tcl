@@ -268,6 +268,56 @@ if {[sta::worst_slack_cmd max] < 0} {
 }
 repair_around_torn_routes -hold -hold_margin 5
 
+# Delay the hold paths that the repair leaves
+# The repair buffers a driver's loads only where their setup slack takes the
+# delay. On r13's first ECO database the path u_writer_g0.in_tone[3] -> NOR2
+# -> gen_lane[1].lane_value[3] read -2.5 ps at FF, and the repair at a 5 ps
+# margin left it alone, since the same D pin has setup paths with about
+# 2 ps to spare; routed again it read -3.1 ps. Here each path still under
+# the margin gets a buffer at the first input pin, walking back from its
+# endpoint, whose setup paths have 40 ps to spare, so that only this branch
+# is slowed. An RVT BUFx2 adds about 10 ps at FF. A path is tried up to
+# three times; a path with no such pin stops the stage.
+set hold_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set hold_inserted 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.005 -group_path_count 200 \
+                      -endpoint_path_count 1] {
+    set path_pins [[$path_end path] pins]
+    set found ""
+    for {set i [expr {[llength $path_pins] - 1}]} {$i > 0} {incr i -1} {
+      set pin [lindex $path_pins $i]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set through [find_timing_paths -path_delay max -group_path_count 1 -through $pin]
+      if {![llength $through] || [[lindex $through 0] slack] > 40e-12} {
+        set found $pin
+        break
+      }
+    }
+    if {$found eq ""} {
+      error "eco: no pin on the hold path to [get_full_name [$path_end pin]] takes a delay"
+    }
+    dict set pins [get_full_name $found] $found
+  }
+  if {![dict size $pins]} {
+    break
+  }
+  dict for {name pin} $pins {
+    incr hold_inserted
+    insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $pin] \
+      -buffer_name eco_hold_${eco_round}_$hold_inserted -net_name eco_hold_net_${eco_round}_$hold_inserted
+  }
+  puts [format "eco: pass %d, %d hold delays inserted, worst hold %.1f ps" $pass [dict size $pins] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+set hold_slack [sta::worst_slack_cmd min]
+if {$hold_slack < 0} {
+  error [format "eco: hold %.1f ps after %d inserted delays" [expr {$hold_slack * 1e12}] $hold_inserted]
+}
+
 # Find new, resized and removed cells
 # A threshold swap keeps its footprint and pins, so a cell that the repair
 # only swapped keeps its place and its wires.
