@@ -281,10 +281,14 @@ repair_around_torn_routes -hold -hold_margin 5
 set hold_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 set hold_inserted 0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set pins {}
+  # The paths are read before any other search, which frees them.
+  set paths {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0.005 -group_path_count 200 \
                       -endpoint_path_count 1] {
-    set path_pins [[$path_end path] pins]
+    lappend paths [get_full_name [$path_end pin]] [[$path_end path] pins]
+  }
+  set pins {}
+  foreach {endpoint path_pins} $paths {
     set found ""
     for {set i [expr {[llength $path_pins] - 1}]} {$i > 0} {incr i -1} {
       set pin [lindex $path_pins $i]
@@ -298,7 +302,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       }
     }
     if {$found eq ""} {
-      error "eco: no pin on the hold path to [get_full_name [$path_end pin]] takes a delay"
+      error "eco: no pin on the hold path to $endpoint takes a delay"
     }
     dict set pins [get_full_name $found] $found
   }
