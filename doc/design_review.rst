@@ -7,7 +7,7 @@ reported only faults they could show. A second reading of the plan added
 three cases (R1 to R3). The revised plan (word offsets, the repetition store,
 the six-register read pipeline, the virtual occupancy rule and the loss
 queue) was reviewed again in the same way, which gave X1 to X10. Rows X11
-to X16 are faults that runs of the flow showed after release 1.1. Each row gives the failing case, its severity, the fix
+to X18 are faults that runs of the flow showed after release 1.1. Each row gives the failing case, its severity, the fix
 now in the plan or the Interface specification, and the test or run that
 covers it. Bench runs are those of ``tb/rudp_tb.sv``; their status is in the
 README.
@@ -308,6 +308,34 @@ README.
      - Every register farther than 55 um from its clock driver gets a
        buffer of its own beside it.
      - the next clean-checkout run; tree stage tried on r13's placement
+   * - X17
+     - The ECO's hold repair reports its margin met on estimates for the
+       nets it changed, which lose their extracted parasitics. On r13's
+       first-round database the path ``u_writer_g0.in_tone[3]`` to
+       ``gen_lane[1].lane_value[3]`` read -2.5 ps at FF; the second round's
+       repair put no cell on it, and routed again it read -3.1 ps, so the
+       third round stopped. On the second-round database the repair again
+       reported +5.0 ps with no cell on that path or on ``lane_value[6]``.
+     - serious
+     - The hold misses under the 5 ps margin are read on the extracted
+       wires before any change. After the repair, each that has no new cell
+       on its worst hold path gets RVT BUFx2 delays (about 10 ps each) for
+       its miss at the first input pin, from the endpoint back, whose setup
+       paths have 40 ps to spare; an endpoint with no such pin stops the
+       stage, and the next round judges the delays on extracted wires.
+     - ECO stage of the next clean-checkout run; on r13's second-round
+       database: with the repair, 2 delays (at the D pins of
+       ``lane_value[3]`` and ``[6]``); with the repair left out, 12 delays
+       for the 12 endpoints under the margin
+   * - X18
+     - optimize_mirroring flipped six stacked ``axi_aclk`` balance buffers
+       between two runs of the tree stage on byte-identical placements (r13
+       against the working checkout), so the tree stage did not repeat.
+     - minor
+     - The balance buffers are locked around optimize_mirroring and keep
+       the orientation that legalization gave them.
+     - a trial on the tree database (a locked buffer forced to R180 kept it
+       while 35,138 cells were mirrored); the next clean-checkout run
 
 End of PPDU
 -----------

@@ -65,6 +65,19 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_misses} {
   exit
 }
 
+# Note the hold misses on the extracted wires
+# These slacks are the last that rest on extracted wires for every net: a
+# net that a repair changes loses its extracted parasitics. Each endpoint
+# under the 5 ps hold margin is kept with its slack for the check after the
+# hold repair. The paths are read before any other search, which frees them.
+set hold_margin_ps 5
+set hold_misses [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 500 \
+                    -endpoint_path_count 1] {
+  dict set hold_misses [get_full_name [$path_end pin]] [list [expr {[$path_end slack] * 1e12}] [$path_end pin]]
+}
+puts "eco: [dict size $hold_misses] hold endpoints under $hold_margin_ps ps on the extracted wires"
+
 # Note each cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -266,61 +279,84 @@ proc repair_around_torn_routes {args} {
 if {[sta::worst_slack_cmd max] < 0} {
   repair_around_torn_routes -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 }
-repair_around_torn_routes -hold -hold_margin 5
+repair_around_torn_routes -hold -hold_margin $hold_margin_ps
 
 # Delay the hold paths that the repair leaves
-# The repair buffers a driver's loads only where their setup slack takes the
-# delay. On r13's first ECO database the path u_writer_g0.in_tone[3] -> NOR2
-# -> gen_lane[1].lane_value[3] read -2.5 ps at FF, and the repair at a 5 ps
-# margin left it alone, since the same D pin has setup paths with about
-# 2 ps to spare; routed again it read -3.1 ps. Here each path still under
-# the margin gets a buffer at the first input pin, walking back from its
-# endpoint, whose setup paths have 40 ps to spare, so that only this branch
-# is slowed. An RVT BUFx2 adds about 10 ps at FF. A path is tried up to
-# three times; a path with no such pin stops the stage.
+# On r13's first ECO database the path u_writer_g0.in_tone[3] -> NOR2 ->
+# gen_lane[1].lane_value[3] read -2.5 ps at FF; the second round's repair
+# reported its margin met but put no cell on that path, and routed again it
+# read -3.1 ps. On r13's second-round database the repair again inserted 8
+# buffers, reported +5.0 ps, and left this path and lane_value[6] without a
+# cell. Nets that the repair changed have lost their extracted parasitics,
+# so its own final slack is not trusted here: each endpoint that missed the margin
+# on the extracted wires and still has no new cell on its worst hold path
+# gets RVT BUFx2 delays (about 10 ps each at FF) for its miss, at the first
+# input pin, walking back from the endpoint, whose setup paths have 40 ps to
+# spare, so that only that branch is slowed. The buffers stand beside the
+# pin's cell. An endpoint with no such pin stops the stage; the next round
+# judges the delays on extracted wires.
 set hold_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set hold_buffer_ps 10.0
+set untouched {}
+dict for {endpoint entry} $hold_misses {
+  lassign $entry slack endpoint_pin
+  set path_end [lindex [find_timing_paths -path_delay min -to $endpoint_pin -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    continue
+  }
+  # A path lists its pins from the endpoint back to the clock source; the
+  # data pins end at a port or at a pin on a clock net.
+  set path_pins {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin is_register_clock]} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      break
+    }
+    lappend path_pins $pin
+  }
+  set repaired 0
+  foreach pin $path_pins {
+    if {![dict exists $before [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      set repaired 1
+    }
+  }
+  if {!$repaired} {
+    lappend untouched $endpoint $slack $path_pins
+  }
+}
 set hold_inserted 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  # The paths are read before any other search, which frees them.
-  set paths {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0.005 -group_path_count 200 \
-                      -endpoint_path_count 1] {
-    lappend paths [get_full_name [$path_end pin]] [[$path_end path] pins]
-  }
-  set pins {}
-  foreach {endpoint path_pins} $paths {
-    set found ""
-    for {set i [expr {[llength $path_pins] - 1}]} {$i > 0} {incr i -1} {
-      set pin [lindex $path_pins $i]
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
-        continue
-      }
-      set through [find_timing_paths -path_delay max -group_path_count 1 -through $pin]
-      if {![llength $through] || [[lindex $through 0] slack] > 40e-12} {
-        set found $pin
-        break
-      }
+foreach {endpoint slack path_pins} $untouched {
+  set found ""
+  foreach pin $path_pins {
+    if {[get_property $pin direction] ne "input"} {
+      continue
     }
-    if {$found eq ""} {
-      error "eco: no pin on the hold path to $endpoint takes a delay"
+    set through [find_timing_paths -path_delay max -group_path_count 1 -through $pin]
+    if {![llength $through] || [[lindex $through 0] slack] > 40e-12} {
+      set found $pin
+      break
     }
-    dict set pins [get_full_name $found] $found
   }
-  if {![dict size $pins]} {
-    break
+  if {$found eq ""} {
+    error "eco: no pin on the hold path to $endpoint takes a delay"
   }
-  dict for {name pin} $pins {
+  set count [expr {int(ceil(($hold_margin_ps - $slack) / $hold_buffer_ps))}]
+  set db_pin [sta::sta_to_db_pin $found]
+  lassign [$db_pin getAvgXY] ok x y
+  set dbu [$block getDefUnits]
+  for {set k 0} {$k < $count} {incr k} {
     incr hold_inserted
-    insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $pin] \
+    insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $found] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_${eco_round}_$hold_inserted -net_name eco_hold_net_${eco_round}_$hold_inserted
   }
-  puts [format "eco: pass %d, %d hold delays inserted, worst hold %.1f ps" $pass [dict size $pins] \
-    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  puts [format "eco: %s left at %.1f ps by the repair, %d delays at %s" $endpoint $slack $count \
+    [[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]]
 }
-set hold_slack [sta::worst_slack_cmd min]
-if {$hold_slack < 0} {
-  error [format "eco: hold %.1f ps after %d inserted delays" [expr {$hold_slack * 1e12}] $hold_inserted]
-}
+puts "eco: $hold_inserted hold delays inserted"
 
 # Find new, resized and removed cells
 # A threshold swap keeps its footprint and pins, so a cell that the repair
