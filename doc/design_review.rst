@@ -298,8 +298,10 @@ README.
        round that meets timing by threshold swaps writes the final
        database; one that must route writes its own for the next round.
        Hold buffers are repaired with a 5 ps margin.
-     - the next clean-checkout run; rounds 2 and 3 tried on r13's first
-       round (``runs/r13_clean_checkout.rst``)
+     - clean-checkout run r14: the first round routed its changes clean,
+       and the second read setup +0.5 ps and hold +1.2 ps on a fresh
+       extraction and had nothing to repair (``runs/r14_clean_checkout.rst``);
+       rounds 2 and 3 tried on r13's first round (``runs/r13_clean_checkout.rst``)
    * - X16
      - The tree's clustering left ``u_regs.irq``, placed at the west edge
        beside its pin, on a leaf net 69 um from its driver: 63.4 ps of clock
@@ -307,7 +309,9 @@ README.
      - serious
      - Every register farther than 55 um from its clock driver gets a
        buffer of its own beside it.
-     - the next clean-checkout run; tree stage tried on r13's placement
+     - clean-checkout run r14: nine registers and clock gates got their
+       own buffer, and the worst clock pin slew at TT was 57.99 ps at
+       ``u_xbar.config_llrs[5]`` (``u_regs.irq`` no longer the worst)
    * - X17
      - The ECO's hold repair reports its margin met on estimates for the
        nets it changed, which lose their extracted parasitics. On r13's
@@ -323,7 +327,9 @@ README.
        its miss at the first input pin, from the endpoint back, whose setup
        paths have 40 ps to spare; an endpoint with no such pin stops the
        stage, and the next round judges the delays on extracted wires.
-     - ECO stage of the next clean-checkout run; on r13's second-round
+     - ECO stage of r14: the repair reported its margin met, and 65
+       endpoints that had missed it had no new cell on their path; the
+       stage delayed them, and the second round read hold +1.2 ps. On r13's second-round
        database: with the repair, 2 delays (at the D pins of
        ``lane_value[3]`` and ``[6]``); with the repair left out, 12 delays
        for the 12 endpoints under the margin
@@ -335,7 +341,9 @@ README.
      - The balance buffers are locked around optimize_mirroring and keep
        the orientation that legalization gave them.
      - a trial on the tree database (a locked buffer forced to R180 kept it
-       while 35,138 cells were mirrored); the next clean-checkout run
+       while 35,138 cells were mirrored). The placement's own
+       ``optimize_mirroring`` also broke one tie differently in r14 (one
+       NAND2 of 104,452 cells, N against FN), which stays open
 
 End of PPDU
 -----------

@@ -165,6 +165,17 @@ beside this table.
      - 104,502 placed
      - 12,892
      - 9,711 final (9.3% of cells; 9,133 printed at the tree)
+   * - r14
+     - clean clone of 80ea328, ``make signoff`` from an empty ``build/``
+     - SIGNOFF PASS, 10 of 10 project checks passed; release 1.2
+     - +0.55 (extracted; -15.8 before the ECO)
+     - 0
+     - +1.5 (extracted; -19.0 before the ECO)
+     - 0
+     - 0 router, DRC clean on the windows drawn
+     - 104,753 placed
+     - 12,909
+     - 9,900 final (9.5% of cells; 9,216 printed at the tree)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

@@ -8,70 +8,76 @@ shortening, puncturing and repetition resolved and codewords of up to four
 RUs interleaved by tag. It is one flat block, `rudp`, in ASAP7 at 1.2 GHz,
 configured over AXI4-Lite.
 
-![Routed design](runs/route.png)
+![Routed design](runs/r14_route.png)
 
-The picture is the final database of run r11 (pages in blue, flops yellow,
+The picture is the final database of run r14 (pages in blue, flops yellow,
 logic green, buffers orange, clock gates magenta, pins red on the south and
 west edges).
 
-The design is **signed off on run r11** (release 1.1): `make signoff
-RECORD=1`, run as one command in a fresh clone of commit 13b6050 with an
-empty `build/`, rebuilt the layout from RTL to GDS in 4 hours, passed all
-ten of the project's own checks and ended in SIGNOFF PASS for `rudp` (28
-checks passed; frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge). `runs/signoff.csv` is that run's record
-(`runs/r11_clean_checkout.rst`).
-
-A clean checkout of release 1.1 does not rebuild that result. Run r12,
-`make signoff` in a fresh clone of 4551362, synthesized another netlist and
-stopped in the ECO, whose router lost a pin's access point and then ended
-at 530 violations (`runs/r12_rebuild_1_1.rst`). Release 1.2 is to make the
-rebuild dependable with the function of 1.1. Its first candidate, commit
-5ed1251, has the start image and registered AXI addresses (review rows X11
-and X12), a timed `scan_en` (X13), an ECO that keeps pin access and stops
-on a failed route (X14) and a repeatable synthesis. Its clean-checkout run
-r13 ended in SIGNOFF FAIL (setup -21.1 ps, hold -2.45 ps, clock pin slew
-63.4 ps at TT against 60), so release 1.2 is not tagged yet
-(`runs/r13_clean_checkout.rst`). The ECO rounds and the clock tree change
-that answer r13 (review rows X15 and X16) are on main and have not run
-from a clean checkout.
+The design is **signed off on run r14** (release 1.2): `make signoff
+RECORD=1`, run as one command in a fresh clone of commit 80ea328 with an
+empty `build/`, rebuilt the layout from RTL to GDS in 4 hours 8 minutes,
+passed all ten of the project's own checks and ended in SIGNOFF PASS for
+`rudp` (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults
+and record had nothing to judge). `runs/signoff.csv` is that run's record
+(`runs/r14_clean_checkout.rst`). Release 1.2 has the function of release
+1.1; it makes the rebuild from a clean checkout dependable (below).
 
 ## Targets and results
 
-All figures are from run r11 (commit 13b6050, RTL unchanged since b639810):
-`make signoff RECORD=1` from a clean checkout and the whole `signoff` run
-on its final database, unless another source is named. Timing, power and
-IR drop rest on the pages' typical-only view and are estimates.
+All figures are from run r14 (commit 80ea328): `make signoff RECORD=1` from
+a clean checkout and the whole `signoff` run on its final database, unless
+another source is named. Timing, power and IR drop rest on the pages'
+typical-only view and are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| core clock, SS, setup | 833 ps, no violation | +0.08 ps worst (`axi_aclk` configuration register to `u_seq.check_tone_end`) | `signoff` slack |
-| hold, FF / TT / SS, both modes | no violation | func +1.1 / +5.8 / +2.6 ps; shift +1.2 / +6.1 / +9.4 ps | `signoff` slack |
-| setup, shift mode, SS | no violation | +6.12 ns | `signoff` slack |
+| core clock, SS, setup | 833 ps, no violation | +0.55 ps worst (`u_window.place_select[31]` to `u_window.window[693]`) | `signoff` slack |
+| hold, FF / TT / SS, both modes | no violation | func +1.5 / +4.5 / +4.8 ps; shift +3.5 / +7.6 / +6.8 ps | `signoff` slack |
+| setup, shift mode, SS | no violation | +2.18 ns (`scan_en` to a scan enable pin) | `signoff` slack |
 | full-band symbol drain (`symbol_cycles`) | at most 2,000 cycles | 1,984 | bench run `workload` |
 | read issue to decoder port, every page | at most 6 cycles | 5 on all sixteen pages, RTL and final netlist | `make latency` in `make signoff` |
-| cell count | 100,000 ceiling | 92,889 after synthesis; 105,535 placed with hold buffers, without fill and taps | `signoff` size, `make hold-count` |
+| cell count | 100,000 ceiling | 92,852 after synthesis as `signoff` counts them (92,868 in the synthesis report); 104,753 placed with hold buffers, without fill and taps | `signoff` size, `make hold-count` |
 | outline | frozen die, at most 117,860 um2 | 483.408 x 243.810 um (117,860 um2) | `signoff` goals, layout check |
-| starting utilization | 48% | 48.40% in the frozen core | layout check, floorplan report |
-| SLVT share of cells | at most 32% | 6.2% of the placed cells | layout check |
+| starting utilization | 48% | 48.37% in the frozen core | layout check, floorplan report |
+| SLVT share of cells | at most 32% | 6.7% of the placed cells | layout check |
 | pins | south and west only, in bus order | south 768 on M5, west 145 on M4, order as planned | layout check |
-| scan | chains of at most 1,000 flops, one clock each, no synchronizer at an end | 16 chains of 12,455 flops, longest 817; flush passes on the final netlist | `make scan-sim`, layout check |
-| clock pin slew at TT | at most 60 ps | 58.97 ps | `signoff` clocks |
-| port registers at the mean arrival | within 5% of the period | 30.7 ps of 41.7 (`clk`), 15.3 of 83.3 (`axi_aclk`) | `signoff` clocks |
-| signal slew and capacitance | Liberty limits | met; worst slew 316.6 ps at SS against 320 ps | `signoff` electrical |
-| signal layers | M2 to M7 | met, 845,017 um of wire, no open, short or rule violation | `signoff` routing |
-| static IR drop | at most 3% per rail | VDD 1.17%, VSS 2.08% | `signoff` ir |
-| power | reported | 218.1 mW at TT on the workload (estimate) | `signoff` power |
+| scan | chains of at most 1,000 flops, one clock each, no synchronizer at an end | 16 chains of 12,302 flops, longest 787; flush passes on the final netlist | `make scan-sim`, layout check |
+| clock pin slew at TT | at most 60 ps | 57.99 ps (`u_xbar.config_llrs[5]`) | `signoff` clocks |
+| port registers at the mean arrival | within 5% of the period | 31.3 ps of 41.7 (`clk`), 30.2 of 83.3 (`axi_aclk`), at SS | `signoff` clocks |
+| signal slew and capacitance | Liberty limits | met; worst slew 304.9 ps at SS against 320 ps | `signoff` electrical |
+| signal layers | M2 to M7 | met, 820,541 um of wire, no open, short or rule violation | `signoff` routing |
+| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.93% | `signoff` ir |
+| power | reported | 216.4 mW at TT on the workload (estimate) | `signoff` power |
 | DRC, LVS, antennas | clean | DRC clean on the 245 windows drawn, LVS clean; the kit has no antenna rules | `signoff` drc, lvs |
 | equivalence, gate-level bench | clean | both pass (scan held off) | `signoff` equiv, gatesim |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.16% lines, 98.45% branches; 30 of 30 and 19 of 20 | `signoff` coverage, mutants |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.17% lines, 98.47% branches; 30 of 30 and 19 of 20 (the same survivor as 1.1) | `signoff` coverage, mutants |
 
-Clock insertion at SS is 585.5 ps for `clk` (549.9 to 624.9 ps over its
-registers) and 603.2 ps for `axi_aclk`, and at FF 368.6 and 350.1 ps, from
-`reports/final_clocks.txt` of r11. The run record
-`runs/r11_clean_checkout.rst` gives the stages, the ECO and the sign-off
-lines; `runs/r08_closure.rst` gives the design of the tree and the ECO
-stage.
+The run record `runs/r14_clean_checkout.rst` gives the stages, the ECO
+rounds and the sign-off lines; `runs/r08_closure.rst` gives the design of
+the tree and the ECO stage.
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2` on the commit that adds run r14's record,
+`runs/signoff.csv` and these documents to commit 80ea328, whose RTL,
+constraints and flow built r14. Against release 1.1 it changes:
+
+- RTL, with the ports and function of 1.1: the START check and START
+  loads computed on `axi_aclk` into a start image, and the AXI4-Lite
+  addresses registered at the edge that raises ready (review rows X11 and
+  X12, table of changes below).
+- Synthesis sorts the design after `splitnets`, so that the netlist does
+  not depend on the checkout's path: r13 and r14, two clean checkouts,
+  synthesized byte-identical netlists.
+- `scan_en` is timed in the shift mode (X13).
+- The ECO keeps pin access and stops on a failed route (X14), works in
+  rounds on fresh extractions (X15) and delays the hold paths that its
+  repair leaves (X17); the tree gives far registers a buffer of their own
+  (X16) and holds the balance buffers through mirroring (X18).
+
+The release run, `signoff run signoff/rudp.toml --release` at the release
+commit in r14's checkout, run alone, is recorded in `runs/r14_clean_checkout.rst`.
 
 ## Release 1.1
 
@@ -112,6 +118,17 @@ The deliverables and how you build each:
 own checks and the whole `signoff` run. The hand-off views of release 1.1
 were built and read back by it in the clean checkout of run r11.
 
+A clean checkout of release 1.1 does not rebuild that result. Run r12,
+`make signoff` in a fresh clone of 4551362 (the RTL, constraints and flow
+of `v1.1`), synthesized another netlist and stopped in the ECO, whose
+router lost a pin's access point and then ended at 530 violations
+(`runs/r12_rebuild_1_1.rst`). The first candidate of release 1.2, commit
+5ed1251, ended in SIGNOFF FAIL from its clean checkout, run r13 (setup
+-21.1 ps, hold -2.45 ps, clock pin slew 63.4 ps at TT;
+`runs/r13_clean_checkout.rst`). Release 1.1's figures were those of r11:
+setup +0.08 ps, hold +1.1 ps at FF, clock pin slew 58.97 ps, 92,889
+synthesized cells, 845,017 um of wire, 218.1 mW, IR drop 2.08% (VSS).
+
 Release 1.0 (commit 0cde36f, tag `v1.0`) had run r08 as its layout, built
 in a working folder, and its release run passed on r08's database; a clean
 checkout of 0cde36f (run r09) did not rebuild a passing layout.
@@ -149,11 +166,18 @@ Closed:
   from an empty `build/` ended in SIGNOFF PASS with every project check
   passing, including the hand-off views built and read back from that
   checkout.
+- The rebuild of release 1.2 from a clean checkout, run r14: `make
+  signoff` from an empty `build/` ended in SIGNOFF PASS with every project
+  check passing (`runs/r14_clean_checkout.rst`).
 - Repeatable synthesis: `flow/synth.tcl` sorts the design after
   `splitnets`, which added its wires in the order of their memory
-  addresses. Four syntheses at four checkout paths, and r13's clean and
-  working checkouts, gave byte-identical netlists, and floorplan, grid and
-  placement repeated byte for byte at 8 threads (`runs/r13_clean_checkout.rst`).
+  addresses. Four syntheses at four checkout paths, r13's clean and
+  working checkouts, and the clean checkouts of r13 and r14 gave
+  byte-identical netlists; floorplan and grid repeated byte for byte at 8
+  threads (`runs/r13_clean_checkout.rst`, `runs/r14_clean_checkout.rst`).
+- The ECO (review rows X14, X15, X17): in r14 its first round routed 603
+  nets clean and its second round, on a fresh extraction, had nothing to
+  repair.
 - The configuration and AXI address paths (review rows X11 and X12): no
   such path was among the worst at any stage of r13, where they had decided
   setup in r08, r09, r11 and r12.
@@ -162,22 +186,18 @@ Closed:
 
 
 Open:
-- Release 1.2 is not signed off. Its candidate run r13 missed setup by
-  21.1 ps (`u_window.place_select[31]` into the window, after the ECO's
-  route moved parts of the untouched 80-load select net), hold by 2.45 ps
-  at FF (the writers' `in_tone` to their lane registers) and clock pin slew
-  at TT (63.4 ps at `u_regs.irq`, 69 um from its leaf driver). The ECO now
-  runs in rounds on fresh extractions and the tree buffers far registers
-  (review rows X15 and X16). Tried on r13's first-round database, the
-  second round closed setup by threshold swaps and the third read setup
-  +1.9 ps, but hold stayed at -3.1 ps on the writers' port register into a
-  lane register (83 ps of clock skew at FF), on which the hold repair
-  reported its margin met and placed no buffer. The stage stops there.
-  Neither change has run from a clean checkout.
-- The tree stage does not repeat byte for byte: `optimize_mirroring` turns
-  six stacked `axi_aclk` balance buffers one way or the other from run to
-  run, with every tree report identical. Global route and later stages
-  were not compared between checkouts.
+- Placement and the tree stage do not repeat byte for byte in every run:
+  the placement's `optimize_mirroring` turned one NAND2 of 104,452 cells
+  the other way in r14 than in r13 (the same netlist and reports), and the
+  tree stage was not compared between two checkouts after the balance
+  buffers were held (review row X18).
+- Closure has little margin: r14 passed setup at SS by 0.55 ps, hold at FF
+  by 1.5 ps and clock pin slew at TT by 2 ps (57.99 of 60). The buffers
+  beside far registers (X16) made those registers up to 32 ps later than
+  the latest register before them.
+- The ECO's hold repair reports its margin met while endpoints that missed
+  it have no new cell on their paths (65 in r14); the flow delays them
+  itself (X17). Why the repair leaves them was not traced.
 - `dec_ready` into the address generators and the window's select
   registers decide setup at SS, with the capture clocks 87 to 90 ps
   earlier than the register that the port budgets count from (r13).
@@ -187,10 +207,10 @@ Open:
   with the lane gates cloned near their enable logic, is not built.
 - Hold buffers are 9,330 of r11's 105,535 cells (8.8%; r08 7.5%), counted
   in the database by `make hold-count`, not the few percent aimed at. The
-  count that `repair_timing` prints is lower than the database's. r13's
-  final database holds 9,711 of 104,502 (9.3%), and its tree inserted
-  1,063 more than r11's, which goes with the hold of `scan_en` that the
-  flow now repairs.
+  count that `repair_timing` prints is lower than the database's (the
+  ECO of r14 printed 9 and placed 236). r14's final database holds 9,900
+  of 104,753 (9.5%); r13's tree inserted 1,063 more than r11's, which goes
+  with the hold of `scan_en` that the flow now repairs.
 - Repetition longer than 96 LLRs per codeword is refused (review row X2).
   The LDPC encoding process repeats up to 1,916 bits per codeword (the
   Interface specification's table, from `model/repetition_bound.py`). The
@@ -204,7 +224,8 @@ Open:
   again from the plan.
 - DRC runs on the 245 of 1,225 windows that the command draws. A second
   draw (`--seed 1`) on r08's final database passed too; which windows the
-  two draws share was not found. No second draw was made on r11 or r13.
+  two draws share was not found. No second draw was made on r11, r13 or
+  r14.
 
 ## RTL freeze and the changes after it
 
