@@ -219,6 +219,19 @@ worst: the worst pin is 58.0 ps, inside the 60 ps limit by 2 ps. Setup at
 SS passes by 0.55 ps and hold at FF by 1.5 ps, both on paths that the ECO
 left at its margins, so the closure has little to spare.
 
+Release run
+-----------
+
+r14's checkout was brought to commit 333c3f4, which adds this record,
+``runs/signoff.csv`` from r14 and the documents to 80ea328, and the release
+run was made alone at 16:26::
+
+    signoff run signoff/rudp.toml --release --out build/signoff/release
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rudp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It took 1,290 s. 333c3f4 is tagged ``v1.2``.
+
 Open after r14
 --------------
 

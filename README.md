@@ -76,8 +76,14 @@ constraints and flow built r14. Against release 1.1 it changes:
   repair leaves (X17); the tree gives far registers a buffer of their own
   (X16) and holds the balance buffers through mirroring (X18).
 
-The release run, `signoff run signoff/rudp.toml --release` at the release
-commit in r14's checkout, run alone, is recorded in `runs/r14_clean_checkout.rst`.
+Release 1.2 is commit 333c3f4 (tag `v1.2`). In r14's checkout, brought to
+333c3f4 (records and documents only, so `make` had no stage to redo):
+
+- `signoff run signoff/rudp.toml --release`, run alone, ended in SIGNOFF
+  PASS for `rudp`: 28 checks passed, none open (lock, frozen, antenna,
+  rebuilt, levels and faults had nothing to judge), and the record check
+  found the figures of `runs/signoff.csv` again (16 of 16 items). It took
+  21.5 minutes.
 
 ## Release 1.1
 
