@@ -51,8 +51,8 @@ clean checkout: the first searched setup paths while it still held the hold
 paths, which the search frees (a crash in ``sta::Path::vertex``); the
 second read a path's pins in the wrong direction and put all twelve delays
 on one clock buffer's input, and passed ``-slack_max`` in seconds where
-the command takes picoseconds. A clean checkout started at 2723eb7 was
-stopped in its tree stage for these.
+the command takes picoseconds. Clean checkouts started at 42ec9f0 and
+2723eb7 were stopped for these, in placement and in the tree stage.
 
 What repeated
 -------------
