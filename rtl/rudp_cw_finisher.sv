@@ -111,6 +111,7 @@ module rudp_cw_finisher
   logic                 update;
   logic                 flush;
   logic                 restart;
+  logic                 flush_upper;
   logic [1:0]           ru;
 
   always_ff @(posedge clk) begin
@@ -127,6 +128,7 @@ module rudp_cw_finisher
     finish <= late.word;
     flush <= late.kind == OP_FLUSH;
     restart <= late.kind == OP_HOLD && late.word.offset == '0;
+    flush_upper <= late.word.offset >= 11'(WORD_LLRS);
     ru <= late.word.tag[17:16];
   end
 
@@ -212,7 +214,7 @@ module rudp_cw_finisher
 
   // Select the word source
   logic [REP_LLRS-1:0][LLR_BITS-1:0]  store [RUS];
-  logic [RUS-1:0]                     store_err;
+  logic [RUS-1:0][1:0]                store_err;
   logic [WORD_LLRS-1:0][LLR_BITS-1:0] word;
 
   always_comb begin
@@ -254,7 +256,7 @@ module rudp_cw_finisher
     dec_count <= finish.count;
     dec_first <= finish.first;
     dec_last <= finish.last;
-    dec_err <= flush ? store_err[ru] : finish.err;
+    dec_err <= flush ? store_err[ru][flush_upper] : finish.err;
   end
 
   // Rotate the head to its store lanes
@@ -282,6 +284,7 @@ module rudp_cw_finisher
   logic [WORD_LLRS-1:0]               update_combine;
   logic                               update_restart;
   logic                               update_err;
+  logic [1:0]                         update_half;
 
   rudp_clock_gate u_update_gate (
     .clk         (clk),
@@ -307,6 +310,7 @@ module rudp_cw_finisher
     update_combine <= lane_combine;
     update_restart <= restart;
     update_err <= finish.err;
+    update_half <= {|lane_write[REP_LLRS-1:WORD_LLRS], |lane_write[WORD_LLRS-1:0]};
   end
 
   // Form held or combined values
@@ -343,14 +347,18 @@ module rudp_cw_finisher
     assign store[r] = llr;
   end
 
-  // Track the error flag per RU
+  // Track the error flags per RU and store half
+  // Each flush word reads one half, so a lost symbol flags only the half
+  // that its hold or combine word wrote. The hold at offset 0 clears both.
   always_ff @(posedge clk) begin
     if (rst) begin
       store_err <= '0;
     end else begin
       for (int r = 0; r < RUS; r++) begin
-        if (update_enable[r]) begin
-          store_err[r] <= update_restart ? update_err : store_err[r] | update_err;
+        for (int h = 0; h < 2; h++) begin
+          if (update_enable[r]) begin
+            store_err[r][h] <= (store_err[r][h] && !update_restart) || (update_err && update_half[h]);
+          end
         end
       end
     end

@@ -237,6 +237,7 @@ module rudp_desc_seq
   logic       start_pending;
   logic       start_armed;
   logic       busy;
+  logic       busy_next;
   logic [5:1] status_set;
   logic [5:1] status_sticky;
   logic [2:0] drain;
@@ -248,11 +249,9 @@ module rudp_desc_seq
   // Configuration check and start image
   logic [RUS-1:0]                  check_refuse;
   logic                            check_ppdu_bad;
-  logic                            check_ok;
   logic [3:0]                      config_used;
   logic                            image_ok;
   logic [1:0]                      image_first;
-  desc_t                           image_first_desc;
   logic [3:0]                      image_used;
   logic [3:0]                      image_enabled;
   logic                            image_single_symbol;
@@ -508,44 +507,34 @@ module rudp_desc_seq
     end
   end
 
-  // Register the start image on the AXI clock
-  // The check and the values taken at start depend on the configuration
-  // alone, which changes only by AXI writes. Computing them on axi_aclk gives
-  // them a whole AXI cycle and leaves only register-to-register paths, or a
-  // start select, between the clocks. The image follows a write at the next
-  // AXI edge, while a START request rises three AXI edges after the last
-  // write at the earliest.
-  always_ff @(posedge axi_aclk) begin
-    image_ok <= !check_ppdu_bad && (ppdu_config.ru_enable & check_refuse) == 4'd0;
-    image_first <= lowest_ru(ppdu_config.ru_enable);
-    image_first_desc <= desc_config[lowest_ru(ppdu_config.ru_enable)];
-    image_used <= config_used;
-    image_enabled <= ppdu_config.ru_enable;
-    image_single_symbol <= ppdu_config.n_sym == 10'd1;
-  end
-
-  // Take the check into the core clock
-  always_ff @(posedge clk) begin
-    check_ok <= image_ok;
-  end
-
-  // Take the start or abort
-  assign start_accept = start_armed && !busy && drain == 3'd0 && check_ok;
-  assign start_refuse = start_armed && (busy || (drain == 3'd0 && !check_ok));
-  assign abort_now = abort_edge && busy;
-
-  // Copy the configuration at start
+  // Copy the configuration after the START handshake
+  // The check, the values used at start and the shadows load on axi_aclk at
+  // the edge after the handshake, before the core takes the START, because
+  // an AXI reset entered at that edge clears the registers. No other write
+  // can land in between. A START that finds the core busy leaves them to
+  // the running PPDU.
   rudp_clock_gate u_shadow_gate (
-    .clk         (clk),
-    .enable      (start_accept | rst),
+    .clk         (axi_aclk),
+    .enable      ((start_request & ~busy_next) | rst),
     .test_enable (scan_en),
     .gated_clk   (shadow_clock)
   );
 
   always_ff @(posedge shadow_clock) begin
+    image_ok <= !check_ppdu_bad && (ppdu_config.ru_enable & check_refuse) == 4'd0;
+    image_first <= lowest_ru(ppdu_config.ru_enable);
+    image_used <= config_used;
+    image_enabled <= ppdu_config.ru_enable;
+    image_single_symbol <= ppdu_config.n_sym == 10'd1;
     shadow_ppdu <= ppdu_config;
     shadow_desc <= desc_config;
   end
+
+  // Take the start or abort
+  assign start_accept = start_armed && !busy && drain == 3'd0 && image_ok;
+  assign start_refuse = start_armed && (busy || (drain == 3'd0 && !image_ok));
+  assign abort_now = abort_edge && busy;
+  assign busy_next = start_accept || (busy && !abort_now && !ppdu_done);
 
   assign n_sym = shadow_ppdu.n_sym;
   assign seg_tones = shadow_ppdu.seg_tones;
@@ -577,11 +566,7 @@ module rudp_desc_seq
         start_pending <= 1'b0;
       end
       start_armed <= start_pending && !start_accept && !start_refuse;
-      if (start_accept) begin
-        busy <= 1'b1;
-      end else if (abort_now || ppdu_done) begin
-        busy <= 1'b0;
-      end
+      busy <= busy_next;
       status_sticky <= (status_sticky & ~clear_edge) | status_set;
       ppdu_clear <= start_accept || abort_now;
       ppdu_run <= start_accept || (ppdu_run && !abort_now && !ppdu_done);
@@ -1098,14 +1083,8 @@ module rudp_desc_seq
   end
 
   // Load the working descriptor
-  // The first RU comes from the start image, since the shadows load at the
-  // same edge.
   always_ff @(posedge context_clock) begin
-    if (start_accept) begin
-      work <= image_first_desc;
-    end else begin
-      work <= shadow_desc[prep_target];
-    end
+    work <= shadow_desc[start_accept ? first_enabled : prep_target];
   end
 
   // Mark finished RUs
