@@ -38,7 +38,7 @@
       "+test=overrun",
       "+test=copies",
       "+test=reset_core +then=x7_start_reset +seed=11",
-      "+test=reset_axi +seed=12",
+      "+test=reset_axi +then=x19_start_axi_reset +seed=12",
       "+test=reset_both +then=x4_reset_matrix +seed=13",
       "+test=axi",
       "+test=corners +then=x9_end_edge"

@@ -1618,7 +1618,7 @@ module rudp_tb;
     check_registers("registers after the run");
   endtask
 
-  // Review rows X4, X7 and X9
+  // Review rows X4, X7, X9 and X19
 
   // Requests placed at an exact edge. The slave's handshake latency is not
   // specified, so it is measured once and every placed request is checked.
@@ -2458,6 +2458,134 @@ module rudp_tb;
     check_registers("X4: registers at the end");
   endtask
 
+  // X19: START around an AXI reset. The AXI domain runs until the edge at
+  // which it enters reset, so a START taken up to two axi_aclk edges after
+  // the pin is first sampled low starts the PPDU from the registers as they
+  // were, and the PPDU runs on from its shadow registers. A START taken at
+  // the entry edge is lost, since the registers take their reset values
+  // there.
+  task automatic x19_start_at(input longint target, input longint entry, output longint taken);
+    taken = -1;
+    wait_drive_for(target - write_latency);
+    s_axi_awaddr = CTRL;
+    s_axi_wdata = 32'h1;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+
+    // held through the pin's fall, up to the entry edge
+    do begin
+      @(posedge axi_aclk);
+      if (s_axi_awready && s_axi_wready)
+        taken = cycle;
+    end while (taken < 0 && cycle < entry);
+    drive_point();
+    drop_axi_requests();
+  endtask
+
+  // The master keeps its request while the pin is low, so this pulse does
+  // not drop it as pulse_from does
+  task automatic x19_pulse(input longint fall, output longint rise);
+    wait_drive_for(fall);
+    axi_aresetn = 1'b0;
+    repeat (CORE_RESET_CYCLES)
+      drive_point();
+    rise = cycle;
+    axi_aresetn = 1'b1;
+    model_reset();
+  endtask
+
+  task automatic x19_trial(input int offset);
+    longint fall;
+    longint entry;
+    longint target;
+    longint taken;
+    longint rise;
+    logic [31:0] status;
+    bit started;
+    int period;
+    string what;
+    period = symbol_period(100, 1'b0);
+    started = offset < 0;
+    what = $sformatf("X19: START placed %0d edges from the AXI reset entry", offset);
+    configure_case();
+
+    // pin first sampled low at an axi_aclk edge, START placed from the entry edge
+    drive_point();
+    fall = cycle + 12 + cycle % 2;
+    entry = fall + 4;
+    target = entry + offset;
+    fork
+      x19_pulse(fall, rise);
+      x19_start_at(target, entry, taken);
+    join
+    if (taken >= 0)
+      note($sformatf("%s: taken at edge %0d, pin sampled low from %0d, entry at %0d", what, taken,
+                     fall, entry));
+    else
+      note($sformatf("%s: not taken before the entry edge %0d", what, entry));
+    if (started && taken != target)
+      fail($sformatf("%s: taken at edge %0d, placed for edge %0d", what, taken, target));
+
+    // registers reset, STATUS from the core
+    wait_axi_exit_access(rise);
+    read_checked(STATUS, status);
+    if (status !== (started ? 32'h1 : 32'h0))
+      fail($sformatf("%s: STATUS %08h after the AXI reset, expected %08h", what, status,
+                     started ? 32'h1 : 32'h0));
+    check_registers({what, ", registers after the AXI reset"});
+
+    if (started) begin
+      note($sformatf("%s: PPDU sent and checked against case %s", what, case_name));
+      arm_checker();
+      send_symbols(0, symbol_count - 1, period);
+      wait_for_words(expect_count, 4 * period + 2000);
+      if (word_index == expect_count) begin
+        finish_case(32'h0, 1'b1, period);
+        return;
+      end
+
+      // stuck PPDU: report it and abort, so the next trial starts clean
+      read_status(status);
+      fail($sformatf("%s: STATUS %08h with %0d of %0d words, expected done", what, status,
+                     word_index, expect_count));
+      reg_write(CTRL, 32'h2);
+      wait_not_busy({what, ", abort"});
+      wait_clocks(32);
+      case_active = 1'b0;
+      clear_status();
+    end else begin
+      note({what, ": tones sent after the lost START, no word expected"});
+      case_active = 1'b0;
+      send_symbols(0, symbol_count - 1, period);
+      wait_clocks(64);
+      read_status(status);
+      if (status !== 32'h0)
+        fail($sformatf("%s: STATUS %08h after tones with no PPDU, expected 0", what, status));
+      if (status[BUSY]) begin
+        reg_write(CTRL, 32'h2);
+        wait_not_busy({what, ", abort"});
+      end
+      if (status != 32'h0)
+        clear_status();
+    end
+  endtask
+
+  task automatic test_x19_start_axi_reset();
+    watchdog_cycles = cycle + 100000;
+    ready_mode = READY_HIGH;
+    load_case("small");
+    reg_write(STATUS, STICKY);
+    expect_status(32'h0, "X19: STATUS before the trials");
+    measure_handshakes();
+
+    // before the fall, in each of the two cycles after it, at the entry edge
+    for (int offset = -6; offset <= 0; offset += 2)
+      x19_trial(offset);
+    run_case("small", 100, 1'b0);
+  endtask
+
   // Tests of this block by name, also as a second test of a run (+then)
   task automatic run_review_test(input string name);
     test_name = name;
@@ -2465,6 +2593,7 @@ module rudp_tb;
       "x7_start_reset": test_x7_start_reset();
       "x9_end_edge": test_x9_end_edge();
       "x4_reset_matrix": test_x4_reset_matrix();
+      "x19_start_axi_reset": test_x19_start_axi_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3182,7 +3311,8 @@ module rudp_tb;
     wait_clocks(8);
 
     case (test_name)
-      "x7_start_reset", "x9_end_edge", "x4_reset_matrix": run_review_test(test_name);
+      "x7_start_reset", "x9_end_edge", "x4_reset_matrix", "x19_start_axi_reset":
+        run_review_test(test_name);
       "workload": test_workload();
       "latency": test_latency();
       "ready": test_ready();

@@ -5,7 +5,9 @@ set -u
 cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build/bench}
 RUNS=(workload latency ready mu bpsk_rep_abort overrun copies reset_core reset_axi reset_both axi corners)
-RUNS+=(x7_start_reset x9_end_edge x4_reset_matrix)
+# Second tests of a run (+then), as in design.json
+declare -A THEN=([reset_core]=x7_start_reset [reset_axi]=x19_start_axi_reset
+                 [reset_both]=x4_reset_matrix [corners]=x9_end_edge [overrun]=x20_flush_err)
 PERIOD_NS=${PERIOD_NS:-0.8333}
 SEED=${SEED:-}
 JOBS=${JOBS:-8}
@@ -47,6 +49,7 @@ printf "%-16s %-6s %8s\n" run result seconds
 for run in "${RUNS[@]}"; do
   log="$BUILD/$run.log"
   args=(+test="$run")
+  [ -n "${THEN[$run]:-}" ] && args+=(+then="${THEN[$run]}")
   [ -n "$SEED" ] && args+=(+seed="$SEED")
   start=$(date +%s.%N)
   "$BUILD/Vrudp_tb" "${args[@]}" +period_ns="$PERIOD_NS" >"$log" 2>&1
