@@ -35,7 +35,7 @@
       "+test=ready +seed=7",
       "+test=mu",
       "+test=bpsk_rep_abort +seed=3",
-      "+test=overrun",
+      "+test=overrun +then=x20_flush_err",
       "+test=copies",
       "+test=reset_core +then=x7_start_reset +seed=11",
       "+test=reset_axi +then=x19_start_axi_reset +seed=12",

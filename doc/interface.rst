@@ -594,7 +594,10 @@ stays set.
 
 Start. Writing CTRL.start while no PPDU runs copies the PPDU, SEG_TONES and
 enabled descriptor registers into the core's shadow registers and starts the
-PPDU, unless the configuration is refused. It is refused, with
+PPDU, unless the configuration is refused. The copy and the check are of the
+registers as they stand at the write handshake, so a later write, or an AXI
+reset whose pin falls before the handshake, does not reach the started
+PPDU. It is refused, with
 STATUS.config_err set and the PPDU not started, when N_SYM is 0, no RU is
 enabled, or an enabled descriptor has an empty segment mask, N_BPSCS not in
 {1, 2, 4, 6, 8, 10, 12}, L not in {648, 1296, 1944}, K not below L, D_TM or

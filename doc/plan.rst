@@ -32,13 +32,14 @@ Clocks, resets and modes
 Both clocks come from one PLL with coincident rising edges, so paths between
 them are timed as synchronous paths and no synchronizer stands between them.
 Descriptors are copied into core shadow registers at START, so the read side
-never reads an AXI register that can change under it. The configuration
-check and the values that START loads (the first RU's descriptor, the first
-RU, the used segments) are computed from the AXI registers on ``axi_aclk``
-into a start image, so that only registered values, through at most the
-START select, cross to ``clk``. The image follows a write at the next AXI
-edge, and a START request rises three AXI edges after the last write at the
-earliest. Requests from the AXI
+never reads an AXI register that can change under it. The shadows, the
+configuration check and the values that START uses (the first RU, the used
+segments) load on ``axi_aclk`` at the AXI edge after the START handshake,
+from the registers as they stood at the handshake. No other write can land
+before that edge, and an AXI reset entered at it clears the registers only
+after the copy. A START that finds the core busy after that edge leaves the
+shadows to the running PPDU. Only these registers, through at most the START
+select, cross to ``clk``. Requests from the AXI
 domain (start, abort, status clears) are one-cycle pulses of ``axi_aclk``,
 which the core sees for exactly two cycles and detects by their rising edge.
 

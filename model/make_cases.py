@@ -156,6 +156,8 @@ def definitions():
             punc_base=150), 6)}),
         lost=frozenset({3, 4})))
 
+    cases += flush_err_cases()
+
     cases.append(Case("copies", 1601, model.Ppdu(
         n_sym=6, seg_tones=(980, 0, 0, 980),
         descriptors={3: filled(full_band(0b1001, 2, 10, l_ldpc=1944, k_ldpc=1620), 6)})))
@@ -170,6 +172,20 @@ def definitions():
             segment_mask=0b0001, n_ss=2, n_bpscs=6, n_sd=234, d_tm=9, rows=26,
             l_ldpc=1296, k_ldpc=864, short_base=30, short_extra=1, punc_base=40,
             punc_extra=2), 3)})))
+    return cases
+
+
+# Two codewords of 648 with 96 repeated bits, 48 LLRs a symbol, so that the
+# hold and repeat pieces of each flush word span different symbols
+def flush_err_cases():
+    cases = []
+    for symbol in (15, 16, 17, 29, 30):
+        cases.append(Case(f"flush_err_{symbol}", 1500 + symbol, model.Ppdu(
+            n_sym=31, seg_tones=(0, 2, 2, 0),
+            descriptors={0: model.Descriptor(
+                segment_mask=0b0110, n_ss=1, n_bpscs=12, n_sd=2, d_tm=1, rows=2,
+                l_ldpc=648, k_ldpc=324, n_cw=2, rep_base=96)}),
+            lost=frozenset({symbol})))
     return cases
 
 

@@ -226,6 +226,17 @@ class GeneratedCases(unittest.TestCase):
             if lost:
                 self.assertEqual(word.llrs, [0] * word.count)
 
+    def test_flush_err_by_position(self):
+        # symbols of the hold and repeat LLRs of each flush word
+        sources = {(0, 0): {0, 13, 14}, (0, 48): {1, 14, 15},
+                   (1, 0): {15, 16, 29}, (1, 48): {16, 17, 30}}
+        for symbol in (15, 16, 17, 29, 30):
+            with self.subTest(symbol=symbol):
+                words = run_case(f"flush_err_{symbol}").outcome.words
+                flags = {(word.codeword, word.offset): word.err
+                         for word in words if word.kind == "flush"}
+                self.assertEqual(flags, {key: symbol in held for key, held in sources.items()})
+
 
 class Corruption(unittest.TestCase):
     def corrupted(self, name, change):

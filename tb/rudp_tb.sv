@@ -1395,6 +1395,89 @@ module rudp_tb;
     clear_status();
   endtask
 
+  // One segment port alone, the others idle
+  task automatic send_segment_symbol(input int segment, input int symbol);
+    segment_symbol = symbol;
+    segment_busy[segment] = 1'b1;
+    wait (!segment_busy[segment]);
+  endtask
+
+  // Segment g runs two symbols ahead of segment h. Its third symbol finds
+  // copy n mod 2 still holding symbol n - 2, which h has not closed, so
+  // symbol n is lost on g alone and h later writes it in full.
+  task automatic flush_err_case(input int lost, input bit lose_upper);
+    int period;
+    int low;
+    int high;
+    int g;
+    int h;
+    logic [31:0] status;
+    load_case($sformatf("flush_err_%0d", lost));
+    if (lost_mask != 32'h1 << lost || $countones(used_segments) != 2 || lost < 3
+        || lost >= symbol_count) begin
+      fail($sformatf("%s: lost %08h on segments %b, expected symbol %0d on two segments",
+                     case_name, lost_mask, used_segments, lost));
+      return;
+    end
+    low = -1;
+    high = -1;
+    for (int s = 0; s < 4; s++)
+      if (used_segments[s]) begin
+        if (low < 0)
+          low = s;
+        high = s;
+      end
+    g = lose_upper ? high : low;
+    h = lose_upper ? low : high;
+    period = symbol_period(100, 1'b0);
+    configure_case();
+    start_case();
+
+    // both segments, each symbol once its copies are free
+    note($sformatf("sending symbols 0 to %0d on segments %0d and %0d, one every %0d cycles",
+                   lost - 3, g, h, period));
+    send_symbols(0, lost - 3, period);
+    wait_clocks(period);
+
+    // segment g ahead by two symbols, then its third lost
+    for (int n = lost - 2; n <= lost; n++) begin
+      if (n == lost) begin
+        read_status(status);
+        if (status !== 32'h1)
+          fail($sformatf("%s: STATUS %08h before symbol %0d on segment %0d, expected busy only",
+                         case_name, status, n, g));
+      end
+      send_segment_symbol(g, n);
+      wait_clocks(period);
+    end
+    read_status(status);
+    if (status !== ((32'h1 << BUSY) | (32'h1 << OVERRUN)))
+      fail($sformatf("%s: STATUS %08h after symbol %0d on segment %0d, expected busy and overrun",
+                     case_name, status, lost, g));
+    note($sformatf("symbol %0d lost on segment %0d, %0d words so far", lost, g, word_index));
+
+    // segment h catches up, then both to the end
+    for (int n = lost - 2; n <= lost; n++) begin
+      send_segment_symbol(h, n);
+      wait_clocks(period);
+    end
+    note($sformatf("segment %0d caught up, %0d words so far", h, word_index));
+    if (lost + 1 < symbol_count) begin
+      note($sformatf("sending symbols %0d to %0d", lost + 1, symbol_count - 1));
+      send_symbols(lost + 1, symbol_count - 1, period);
+    end
+    finish_case(32'h0, 1'b1, 8 * period + 20000);
+  endtask
+
+  task automatic test_x20_flush_err();
+    int symbols [5] = '{15, 16, 17, 29, 30};
+    watchdog_cycles = cycle + 100000;
+    ready_mode = READY_HIGH;
+    clear_status();
+    foreach (symbols[i])
+      flush_err_case(symbols[i], i % 2 == 1);
+  endtask
+
   task automatic test_bpsk_rep_abort();
     int period;
     int abort_after;
@@ -2594,6 +2677,7 @@ module rudp_tb;
       "x9_end_edge": test_x9_end_edge();
       "x4_reset_matrix": test_x4_reset_matrix();
       "x19_start_axi_reset": test_x19_start_axi_reset();
+      "x20_flush_err": test_x20_flush_err();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3311,7 +3395,8 @@ module rudp_tb;
     wait_clocks(8);
 
     case (test_name)
-      "x7_start_reset", "x9_end_edge", "x4_reset_matrix", "x19_start_axi_reset":
+      "x7_start_reset", "x9_end_edge", "x4_reset_matrix", "x19_start_axi_reset",
+      "x20_flush_err":
         run_review_test(test_name);
       "workload": test_workload();
       "latency": test_latency();

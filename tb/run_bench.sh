@@ -4,10 +4,20 @@ set -u
 
 cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build/bench}
-RUNS=(workload latency ready mu bpsk_rep_abort overrun copies reset_core reset_axi reset_both axi corners)
-# Second tests of a run (+then), as in design.json
-declare -A THEN=([reset_core]=x7_start_reset [reset_axi]=x19_start_axi_reset
-                 [reset_both]=x4_reset_matrix [corners]=x9_end_edge [overrun]=x20_flush_err)
+# Runs as design.json gives them, or those named on the command line
+declare -A ARGS=()
+RUNS=()
+while read -r name args; do
+  RUNS+=("$name")
+  ARGS[$name]=$args
+done < <(python3 -c 'import json
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(entry.split()[0].removeprefix("+test="), entry)')
+if [ ${#RUNS[@]} -eq 0 ]; then
+  echo "run_bench: no runs read from design.json"
+  exit 1
+fi
+
 PERIOD_NS=${PERIOD_NS:-0.8333}
 SEED=${SEED:-}
 JOBS=${JOBS:-8}
@@ -48,8 +58,7 @@ total=0
 printf "%-16s %-6s %8s\n" run result seconds
 for run in "${RUNS[@]}"; do
   log="$BUILD/$run.log"
-  args=(+test="$run")
-  [ -n "${THEN[$run]:-}" ] && args+=(+then="${THEN[$run]}")
+  read -r -a args <<< "${ARGS[$run]:-+test=$run}"
   [ -n "$SEED" ] && args+=(+seed="$SEED")
   start=$(date +%s.%N)
   "$BUILD/Vrudp_tb" "${args[@]}" +period_ns="$PERIOD_NS" >"$log" 2>&1
