@@ -321,9 +321,10 @@ module rudp_tb;
 
   // Reset pin history, so outputs are judged only once a reset has acted.
   // The pin passes two synchronizer flops, so an edge sees the logic in
-  // reset when the pin was sampled low three edges before.
-  wire core_quiet = !core_pin_history[2];
-  wire axi_quiet = !axi_pin_history[2];
+  // reset when the pin was sampled low three edges before. Test mode
+  // bypasses them, and the edge that samples the pin low sees it.
+  wire core_quiet = test_mode ? !rst_n : !core_pin_history[2];
+  wire axi_quiet = test_mode ? !axi_aresetn : !axi_pin_history[2];
 
   always @(posedge clk)
     core_pin_history <= {core_pin_history[1:0], rst_n};
@@ -1699,6 +1700,51 @@ module rudp_tb;
     send_symbols(0, symbol_count - 1, period);
     finish_case(32'h0, 1'b1, 8 * period + 20000);
     check_registers("registers after the run");
+    test_mode_reset();
+  endtask
+
+  // In test mode both reset pins bypass their synchronizers, so the AXI
+  // domain takes a read first sampled at the edge that sees its pin high.
+  // In functional mode the same read would wait for the third such edge.
+  task automatic test_mode_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    longint fall_edge;
+    longint rise_edge;
+    longint taken;
+    measure_handshakes();
+    drive_point();
+    fall_edge = cycle + 2 - cycle % 2;
+    wait_drive_for(fall_edge);
+    note($sformatf("test mode, both resets sampled low from edge %0d", fall_edge));
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    drop_axi_requests();
+    repeat (CORE_RESET_CYCLES)
+      drive_point();
+    rise_edge = cycle;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    model_reset();
+    axi_read_now(ID, data, response, completed, taken);
+    note($sformatf("ID read from pin rise at edge %0d taken at edge %0d", rise_edge, taken));
+    if (!completed || data !== ID_VALUE || response != OKAY)
+      fail($sformatf("ID read in test mode: completed %0d, data %08h, response %b", completed, data,
+                     response));
+    else if (taken != rise_edge + read_latency)
+      fail($sformatf("ID read in test mode taken at edge %0d, expected %0d", taken,
+                     rise_edge + read_latency));
+
+    // back to functional mode through a reset
+    drive_point();
+    axi_aresetn = 1'b0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    pulse_reset(1'b1, 1'b1, fall_edge, rise_edge);
+    wait_axi_exit_access(rise_edge);
+    check_registers("registers after test mode");
   endtask
 
   // Review rows X4, X7, X9 and X19
@@ -2665,6 +2711,11 @@ module rudp_tb;
 
     // before the fall, in each of the two cycles after it, at the entry edge
     for (int offset = -6; offset <= 0; offset += 2)
+      x19_trial(offset);
+
+    // both cycles after the fall again, four RUs on several segments
+    load_case("mix5");
+    for (int offset = -4; offset <= -2; offset += 2)
       x19_trial(offset);
     run_case("small", 100, 1'b0);
   endtask
