@@ -7,7 +7,9 @@ reported only faults they could show. A second reading of the plan added
 three cases (R1 to R3). The revised plan (word offsets, the repetition store,
 the six-register read pipeline, the virtual occupancy rule and the loss
 queue) was reviewed again in the same way, which gave X1 to X10. Rows X11
-to X18 are faults that runs of the flow showed after release 1.1. Each row gives the failing case, its severity, the fix
+to X18 are faults that runs of the flow showed after release 1.1, and X19
+and X20 faults of release 1.2's RTL against the Interface specification's
+rules at the ports. Each row gives the failing case, its severity, the fix
 now in the plan or the Interface specification, and the test or run that
 covers it. Bench runs are those of ``tb/rudp_tb.sv``; their status is in the
 README.
@@ -344,6 +346,39 @@ README.
        while 35,138 cells were mirrored). The placement's own
        ``optimize_mirroring`` also broke one tie differently in r14 (one
        NAND2 of 104,452 cells, N against FN), which stays open
+   * - X19
+     - A START whose write handshake falls in the second of the two AXI
+       cycles between the fall of ``axi_aresetn`` and the domain's entry
+       into reset started the core with zero shadows: the core loaded them
+       from the AXI registers three ``clk`` edges after the handshake, one
+       after the reset had cleared them. Case ``small``: STATUS read 0x11
+       (busy, format_err), none of its 174 words came, and the block stayed
+       busy until CTRL.abort.
+     - serious
+     - The shadows, the START check and the values used at start load on
+       ``axi_aclk`` at the edge after the handshake, before the reset can
+       clear the registers, and a START that finds the core busy after that
+       edge leaves them alone (the plan's clock section, the Interface
+       specification's START rule).
+     - run ``reset_axi +then=x19_start_axi_reset``: handshakes 6, 4 and 2
+       ``clk`` edges before the entry edge each give every word and
+       STATUS.done (case ``small``, and 4 and 2 again with case ``mix5``,
+       four RUs on four segments), and one at the entry edge is lost with
+       the reset
+   * - X20
+     - One error flag per RU covered the whole repetition store, so both
+       flush words of a codeword took ``dec_err`` when any held or combined
+       LLR came from a lost symbol. With one RU on two segments, N_BPSCS 12,
+       and codeword 1's hold piece in symbols 15 to 17 and repeat piece in
+       29 and 30, a loss of symbol 15, 17, 29 or 30 flagged a flush word
+       whose positions hold no lost LLR.
+     - serious
+     - The flag is kept per RU and store half, set from the halves that
+       each hold or combine word writes; each flush word takes its own
+       half's flag.
+     - run ``overrun +then=x20_flush_err``: cases ``flush_err_15``,
+       ``_16``, ``_17``, ``_29`` and ``_30``, each symbol lost on one
+       segment alone, every word and ``dec_err`` against the model
 
 End of PPDU
 -----------

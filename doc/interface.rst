@@ -257,9 +257,12 @@ used segment has closed that symbol, and is freed 2 ``clk`` cycles after its
 last read is issued. A copy is never written and read in the same cycle.
 
 Release. The read side frees copy ``n mod 2`` of every used segment
-together, 2 ``clk`` cycles after the last read issue of symbol ``n``, or at
-the end of symbol ``n``'s turns if no RU read anything in it (every RU has
-finished its codewords).
+together, 2 ``clk`` cycles after the last read issue of symbol ``n``. If no RU
+reads anything in symbol ``n`` (every RU has finished its codewords), the
+copies are freed 3 ``clk`` cycles after the last tone of symbol ``n`` is sampled
+on the last used segment port, once the turns of symbol ``n - 1`` have ended.
+A first tone sampled at the edge at which its copy is freed finds the copy
+free.
 
 Overrun: when ``seg{g}_first`` arrives and copy ``n mod 2`` of that segment is
 not free, symbol ``n`` is lost in that segment. Its tones are dropped,
@@ -268,8 +271,8 @@ freed and a loss is queued on it, it is marked as holding a lost symbol, with
 no write. Symbols keep their places, so the read side still processes symbol
 ``n`` in order. Every LLR of a symbol that any segment used by the PPDU lost reads as zero,
 and every word that holds such an LLR has ``dec_err`` set. Up to 7 losses queue
-on one copy; past that STATUS.overrun stays set and the symbol order is no
-longer kept until the next PPDU.
+on one copy. An eighth loss on a copy breaks the symbol order, and the PPDU
+then does not end until CTRL.abort.
 
 Decoder port
 ------------
@@ -457,13 +460,21 @@ sets STATUS.incomplete. Words of an unfinished codeword that were already
 presented stay presented, the codeword gets no word with ``dec_last``, and
 its remaining positions never come. The same holds for a codeword cut by an
 abort. CTRL.abort ends
-the PPDU at once: no further word is issued (up to five words already in the
-pipeline are still presented), every copy is freed, the writers drop tones
-until the next PPDU, STATUS.busy falls and STATUS.done is not set. An abort
-detected at the edge at which the last turn of the PPDU ends finds the PPDU
-done: STATUS.done is set and the abort has no further effect. A START
-detected at that edge finds the PPDU still running and is ignored with
-STATUS.config_err.
+the PPDU at once: no further word is issued (at most six words are transferred
+after the edge of the abort's write handshake), every copy is freed, the
+writers drop tones until the next PPDU, STATUS.busy falls and STATUS.done is
+not set. CTRL.abort is detected at the first ``clk`` edge after its write
+handshake, and CTRL.start at the third. An abort detected at the edge at which
+the last turn of the PPDU ends finds the PPDU done: STATUS.done is set and the
+abort has no further effect. A START detected at that edge finds the PPDU
+still running and is ignored with STATUS.config_err. The last turn ends at the
+first ``clk`` edge after the transfer of the PPDU's last word. If padding
+follows the last codeword in that turn, the block first discards the padding
+LLRs it has already read, so the turn ends up to three cycles later while
+``dec_ready`` is high, and later still where it is low. If no RU reads the
+last symbol, the PPDU ends instead at the fourth ``clk`` edge after its last
+tone is sampled on the last used segment port, once the turns of symbol
+N_SYM - 2 have ended.
 
 Rate. With ``dec_ready`` high, the block presents one word per cycle while
 the RU in its turn has words available, which holds for a full-band RU at
