@@ -508,24 +508,37 @@ module rudp_desc_seq
   end
 
   // Copy the configuration after the START handshake
-  // The check, the values used at start and the shadows load on axi_aclk at
-  // the edge after the handshake, before the core takes the START, because
-  // an AXI reset entered at that edge clears the registers. No other write
-  // can land in between. A START that finds the core busy leaves them to
-  // the running PPDU.
-  rudp_clock_gate u_shadow_gate (
+  // The check, the values used at start and the shadows load at the AXI edge
+  // after the handshake, before the core takes the START, because an AXI
+  // reset entered at that edge clears the registers. No other write can land
+  // in between. A START that finds the core busy after that edge leaves them
+  // to the running PPDU. The check stays on axi_aclk for its AXI cycle, and
+  // the shadows load on clk at the second edge of the request.
+  logic image_clock;
+
+  rudp_clock_gate u_image_gate (
     .clk         (axi_aclk),
     .enable      ((start_request & ~busy_next) | rst),
     .test_enable (scan_en),
-    .gated_clk   (shadow_clock)
+    .gated_clk   (image_clock)
   );
 
-  always_ff @(posedge shadow_clock) begin
+  always_ff @(posedge image_clock) begin
     image_ok <= !check_ppdu_bad && (ppdu_config.ru_enable & check_refuse) == 4'd0;
     image_first <= lowest_ru(ppdu_config.ru_enable);
     image_used <= config_used;
     image_enabled <= ppdu_config.ru_enable;
     image_single_symbol <= ppdu_config.n_sym == 10'd1;
+  end
+
+  rudp_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      ((start_request & start_request_q & ~busy_next) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock) begin
     shadow_ppdu <= ppdu_config;
     shadow_desc <= desc_config;
   end
