@@ -355,10 +355,10 @@ README.
        (busy, format_err), none of its 174 words came, and the block stayed
        busy until CTRL.abort.
      - serious
-     - The shadows, the START check and the values used at start load on
-       ``axi_aclk`` at the edge after the handshake, before the reset can
-       clear the registers, and a START that finds the core busy after that
-       edge leaves them alone (the plan's clock section, the Interface
+     - The shadows, the START check and the values used at start load at
+       the AXI edge after the handshake, before the reset can clear the
+       registers, and a START that finds the core busy after that edge
+       leaves them alone (the plan's clock section, the Interface
        specification's START rule).
      - run ``reset_axi +then=x19_start_axi_reset``: handshakes 6, 4 and 2
        ``clk`` edges before the entry edge each give every word and

@@ -34,8 +34,10 @@ them are timed as synchronous paths and no synchronizer stands between them.
 Descriptors are copied into core shadow registers at START, so the read side
 never reads an AXI register that can change under it. The shadows, the
 configuration check and the values that START uses (the first RU, the used
-segments) load on ``axi_aclk`` at the AXI edge after the START handshake,
-from the registers as they stood at the handshake. No other write can land
+segments) load at the AXI edge after the START handshake, from the registers
+as they stood at the handshake: the check and those values on ``axi_aclk``,
+which gives the check a whole AXI cycle, and the shadows on ``clk``, whose
+scan chains have room for them. No other write can land
 before that edge, and an AXI reset entered at it clears the registers only
 after the copy. A START that finds the core busy after that edge leaves the
 shadows to the running PPDU. Only these registers, through at most the START

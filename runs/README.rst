@@ -176,6 +176,17 @@ beside this table.
      - 104,753 placed
      - 12,909
      - 9,900 final (9.5% of cells; 9,216 printed at the tree)
+   * - r15
+     - clean clone of 1bc4d36, ``make signoff`` from an empty ``build/``
+     - stopped in the route of the ECO's first round (session time)
+     - -56.2 (extracted, before the ECO); +3.0 after its first round's repair
+     - -1,085 (extracted, before the ECO)
+     - -16.2 (extracted, before the ECO)
+     - 0
+     - 0 router; DRC not reached
+     - 91,064 (synthesis)
+     - 13,188 (global route)
+     - not counted (7,249 printed at the tree, 187 and 233 delays in the ECO)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

@@ -23,6 +23,12 @@ and record had nothing to judge). `runs/signoff.csv` is that run's record
 (`runs/r14_clean_checkout.rst`). Release 1.2 has the function of release
 1.1; it makes the rebuild from a clean checkout dependable (below).
 
+Main carries release 1.2.1's RTL, which mends two faults of release 1.2 at
+the ports (review rows X19 and X20), with its bench and documents. Its
+layout is not signed off yet: run r15, `make signoff` from a clean
+checkout of commit 1bc4d36, was stopped in its ECO stage
+(`runs/r15_clean_checkout.rst`). The figures below are release 1.2's.
+
 ## Targets and results
 
 All figures are from run r14 (commit 80ea328): `make signoff RECORD=1` from
@@ -56,6 +62,39 @@ typical-only view and are estimates.
 The run record `runs/r14_clean_checkout.rst` gives the stages, the ECO
 rounds and the sign-off lines; `runs/r08_closure.rst` gives the design of
 the tree and the ECO stage.
+
+## Release 1.2.1
+
+Release 1.2.1 mends two faults of release 1.2 at the ports, in one layout
+built again from the RTL. It has 1.2's ports, registers and flow.
+
+- A START whose write handshake fell in the two AXI cycles between the fall
+  of `axi_aresetn` and the AXI domain's entry into reset started a PPDU that
+  never ended, because the core loaded its shadows from registers that the
+  reset had already cleared. The shadows, the START check and the values
+  used at start now load at the AXI edge after the handshake (review row
+  X19).
+- A flush word took `dec_err` when any held or repeated LLR of its codeword
+  came from a lost symbol. The flag is now kept per half of the repetition
+  store, so each flush word is flagged by its own positions (X20).
+- The bench runs `reset_axi +then=x19_start_axi_reset` and `overrun
+  +then=x20_flush_err` failed on release 1.2's RTL and pass on 1.2.1's.
+  `reset_both` also resets in test mode, and `tb/run_bench.sh` runs exactly
+  the sign-off bench's runs from `design.json`.
+- The Interface specification gives the edges at which CTRL writes are
+  detected, at which the last turn ends, the words after an abort, the
+  release of a copy that no RU reads, and the effect of an eighth loss.
+
+Release 1.2.1 is not tagged. Its RTL, bench and documents are on main from
+commit 1bc4d36 on. Run r15, `make signoff RECORD=1` in a fresh clone of
+1bc4d36, placed, built the tree, routed with no violation and was stopped
+in the route of its ECO's first round, before the final stage and the
+sign-off run, when the session had to land its work. The release needs that run
+once more to SIGNOFF PASS from a clean checkout, and `signoff run
+signoff/rudp.toml --release` at the release commit, run alone. On
+1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
+design,bench,coverage,mutants`), with 91,064 cells in the synthesis
+report and a starting utilization of 48.18% in the frozen core.
 
 ## Release 1.2
 
@@ -152,11 +191,11 @@ Closed:
   (`tb/models/fakeram7_256x256.sv`), including MRUs with unequal subblocks
   (review row X3) and the fixes of review rows X7 and X9.
 - The self-checking testbench (`tb/rudp_tb.sv`): the sign-off bench's twelve
-  runs, which chain the runs for review rows X4 (reset matrix), X7 and X9,
-  and fifteen runs under `tb/run_bench.sh`. On merged RTL: 99.16% of lines,
-  98.45% of branches, 30 of 30 mutants and 19 of 20 control mutants caught
-  (the survivor is a context save that is always overwritten before it is
-  read).
+  runs, which chain the runs for review rows X4 (reset matrix), X7, X9, X19
+  and X20, and which `tb/run_bench.sh` runs the same way. On 1bc4d36's RTL:
+  99.16% of lines, 98.70% of branches, 30 of 30 mutants and 19 of 20
+  control mutants caught (the survivor is a context save that is always
+  overwritten before it is read).
 - The per-page read latency check (review row X8, `make latency`): every
   page takes 5 cycles from read issue to the decoder port register on the
   RTL and the final netlist, and the check fails on two flops planted ahead
@@ -189,9 +228,24 @@ Closed:
   setup in r08, r09, r11 and r12.
 - `scan_en` is timed in the shift mode (review row X13), and in r13 no miss
   in either mode starts at it.
+- A START taken in the two AXI cycles before the AXI domain enters reset
+  runs its PPDU from the configuration at its handshake (review row X19),
+  and each flush word's `dec_err` comes from its own positions (X20). Each
+  bench run that covers them failed on release 1.2's RTL.
+- The Interface specification's rules for the detection edges of CTRL
+  writes, the end of the last turn, the words after an abort, the release
+  of a copy that no RU reads and an eighth loss were measured on the RTL
+  with a probe bench, which is not kept.
 
 
 Open:
+- Release 1.2.1 (review rows X19 and X20) has no signed-off layout: run
+  r15 was stopped in its ECO (`runs/r15_clean_checkout.rst`). Its first
+  ECO round read setup -56.2 ps on the window's select paths (r14: -15.8)
+  and left 233 hold endpoints to the delays of X17 (r14: 65). The
+  integration guide's pin, supply and clock figures are still those of run
+  r11; its pins and supply straps were read again on r15's grid database
+  and are unchanged, but its clock figures need a final database.
 - Placement and the tree stage do not repeat byte for byte in every run:
   the placement's `optimize_mirroring` turned one NAND2 of 104,452 cells
   the other way in r14 than in r13 (the same netlist and reports), and the
@@ -228,6 +282,15 @@ Open:
   `dec_ready` into the address generators (`runs/r10_store_floorplan.rst`).
   Neither the store RTL nor its placement is on main; they must be written
   again from the plan.
+- Line coverage is 99.16% (1,066 of 1,075 lines), under release 1.2's
+  99.17% (1,072 of 1,081). The same nine lines in the sequencer are
+  unreached in both; the mend of X19 removed six reached lines. Branch
+  coverage rose from 98.47% to 98.70% with the reset in test mode.
+- The bench checks the end of the last turn (run `x9_end_edge`) only for a
+  PPDU whose last codeword is followed by padding, and the START-before-reset
+  trials (X19) only with the pin falling half a `clk` cycle before an
+  `axi_aclk` edge. A word mismatch in the bench prints both words without
+  naming the field that differs.
 - DRC runs on the 245 of 1,225 windows that the command draws. A second
   draw (`--seed 1`) on r08's final database passed too; which windows the
   two draws share was not found. No second draw was made on r11, r13 or
@@ -240,7 +303,7 @@ outline of that freeze joined the specification's limits (die 483.408 x
 243.810 um, core 479.088 x 239.490 um at (2.160, 2.160) um, die area at most
 117,860 um2). The floorplan takes this outline from `flow/settings.tcl` and
 the layout check reports the starting utilization in it against the
-specified 48%. Six changes were made after the freeze, each for a review
+specified 48%. Eight changes were made after the freeze, each for a review
 row or a run:
 
 | Change | Reason | Cells after synthesis |
@@ -251,9 +314,12 @@ row or a run:
 | one clock gate per stream half of each writer pack lane | r07, a lane gate clocked far ahead of its enable registers (-304 ps at the tree) | not synthesized alone |
 | START check and START loads computed on `axi_aclk` into a start image, only registers crossing to `clk` | review row X11: these paths decided setup in r08, r09, r11 and r12 (-14.8 ps in r12 before its ECO) | 92,868 with the next change |
 | AXI4-Lite addresses registered at the edge that raises ready | review row X12: `s_axi_awaddr` into the word clock gates and `s_axi_araddr` into the read data select (-10.4 and -8.0 ps before the ECOs of r12 and r11) | 92,868 with the change above |
+| shadows, START check and START values loaded at the AXI edge after the START handshake | review row X19: a START just before an AXI reset started the core with cleared shadows | 91,064 with the next change |
+| `dec_err` of flush words kept per RU and store half | review row X20: flush words flagged without a lost LLR in their positions | 91,064 with the change above |
 
-Together they synthesize to 92,905 cells in the synthesis report (92,889 as `signoff` counts them, 10,850 um2), a starting
-utilization of 48.40% in the frozen core.
+Together they synthesize to 91,064 cells in the synthesis report (10,592
+um2) at commit 1bc4d36, a starting utilization of 48.18% in the frozen core
+(run r15's floorplan report).
 
 ## Using the repository
 
