@@ -9,10 +9,10 @@ the six-register read pipeline, the virtual occupancy rule and the loss
 queue) was reviewed again in the same way, which gave X1 to X10. Rows X11
 to X18 are faults that runs of the flow showed after release 1.1, and X19
 and X20 faults of release 1.2's RTL against the Interface specification's
-rules at the ports. Each row gives the failing case, its severity, the fix
-now in the plan or the Interface specification, and the test or run that
-covers it. Bench runs are those of ``tb/rudp_tb.sv``; their status is in the
-README.
+rules at the ports; X21 is a fault of the flow that run r16 showed. Each
+row gives the failing case, its severity, the fix now in the plan, the
+Interface specification or the flow, and the test or run that covers it.
+Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +379,21 @@ README.
      - run ``overrun +then=x20_flush_err``: cases ``flush_err_15``,
        ``_16``, ``_17``, ``_29`` and ``_30``, each symbol lost on one
        segment alone, every word and ``dec_err`` against the model
+   * - X21
+     - The ECO route of r16 stopped at the start of its third iteration on
+       DRT-1231: the scan input of
+       ``u_writer_g0.gen_lane[3].lane_value[31]`` had no access point in
+       the router's worker. The endpoint was not one that the ECO named,
+       and every new or resized cell kept the free site of X14 on either
+       side. No new or resized cell stood within 3 um of the flop, and the
+       net of its scan input kept its wires: the router had taken up a
+       net that the ECO did not drop.
+     - serious
+     - open: not mended. The router's iterations are not called again in a
+       session (X14), so a mend must either keep the router off such pins
+       or route the round again in a fresh session with the failing pin's
+       net dropped as well.
+     - none yet; needs a clean-checkout run
 
 End of PPDU
 -----------

@@ -187,6 +187,17 @@ beside this table.
      - 91,064 (synthesis)
      - 13,188 (global route)
      - not counted (7,249 printed at the tree, 187 and 233 delays in the ECO)
+   * - r16
+     - clean clone of 1c0eb42 (1bc4d36's RTL and flow), ``make signoff`` from an empty ``build/``
+     - stopped by the router in the ECO's first round (DRT-1231, review row X21)
+     - -53.5 (extracted, before the ECO); +3.1 after its first round's repair
+     - -2,585 (extracted, before the ECO)
+     - -15.3 (extracted, before the ECO)
+     - 0
+     - 0 router before the ECO; DRC not reached
+     - 91,064 (synthesis)
+     - 13,187 (global route)
+     - not counted (7,040 printed at the tree, 210 at global route, 256 and 232 delays in the ECO)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

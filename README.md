@@ -25,9 +25,11 @@ and record had nothing to judge). `runs/signoff.csv` is that run's record
 
 Main carries release 1.2.1's RTL, which mends two faults of release 1.2 at
 the ports (review rows X19 and X20), with its bench and documents. Its
-layout is not signed off yet: run r15, `make signoff` from a clean
-checkout of commit 1bc4d36, was stopped in its ECO stage
-(`runs/r15_clean_checkout.rst`). The figures below are release 1.2's.
+layout is not signed off. Two clean-checkout runs of `make signoff` on
+that RTL ended in the ECO stage: r15 was stopped there when its session
+had to land (`runs/r15_clean_checkout.rst`), and r16 stopped there on a
+router error, a scan input left without an access point (review row X21,
+`runs/r16_clean_checkout.rst`). The figures below are release 1.2's.
 
 ## Targets and results
 
@@ -89,12 +91,19 @@ Release 1.2.1 is not tagged. Its RTL, bench and documents are on main from
 commit 1bc4d36 on. Run r15, `make signoff RECORD=1` in a fresh clone of
 1bc4d36, placed, built the tree, routed with no violation and was stopped
 in the route of its ECO's first round, before the final stage and the
-sign-off run, when the session had to land its work. The release needs that run
-once more to SIGNOFF PASS from a clean checkout, and `signoff run
+sign-off run, when the session had to land its work. Run r16, the same
+command in a fresh clone of 1c0eb42 (the same RTL, constraints and flow),
+repeated r15 up to the tree and routed with no violation in 103 minutes;
+its ECO repaired setup from -53.5 to +3.1 ps and hold with 256 buffers and
+232 delays, and the route of its 907 nets stopped at its third iteration
+on DRT-1231 (the scan input of `u_writer_g0.gen_lane[3].lane_value[31]`
+without an access point), so the stage wrote no database (review row
+X21). The release needs that fault mended in the flow and then a `make
+signoff` from a clean checkout that ends in SIGNOFF PASS, and `signoff run
 signoff/rudp.toml --release` at the release commit, run alone. On
 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
-design,bench,coverage,mutants`), with 91,064 cells in the synthesis
-report and a starting utilization of 48.18% in the frozen core.
+design,bench,coverage,mutants`), with 91,064 cells in the synthesis report
+and a starting utilization of 48.18% in the frozen core.
 
 ## Release 1.2
 
@@ -239,13 +248,26 @@ Closed:
 
 
 Open:
-- Release 1.2.1 (review rows X19 and X20) has no signed-off layout: run
-  r15 was stopped in its ECO (`runs/r15_clean_checkout.rst`). Its first
-  ECO round read setup -56.2 ps on the window's select paths (r14: -15.8)
-  and left 233 hold endpoints to the delays of X17 (r14: 65). The
+- Release 1.2.1 (review rows X19 and X20) has no signed-off layout. r15
+  was stopped in its ECO (`runs/r15_clean_checkout.rst`); r16's ECO route
+  stopped on a scan input without an access point (review row X21,
+  `runs/r16_clean_checkout.rst`), which the padding of X14 did not
+  prevent. X21's mend is not written. Both runs' first ECO rounds read
+  setup of about -55 ps on the window's select paths (r14: -15.8) and
+  left about 200 hold endpoints to the delays of X17 (r14: 65). The
   integration guide's pin, supply and clock figures are still those of run
   r11; its pins and supply straps were read again on r15's grid database
   and are unchanged, but its clock figures need a final database.
+- A clean-checkout `make signoff` has grown slower: r16 took 3 hours 32
+  minutes to reach the route of its ECO, whose first two iterations took 23
+  minutes each (r14's whole ECO route took 51 minutes for six), against 4
+  hours 8 minutes for the whole of r14. The detailed route took 77, 88 and
+  103 minutes in r14, r15 and r16; why was not traced. At r16's pace a
+  whole run and the release run take over six hours.
+- The `clk` registers after the tree spread over 130 ps at SS in r15 and
+  r16 (r14: 67 ps): the flow's leaf balancing leaves nine registers in ten
+  within 21 ps and a tail of one in twenty up to 76 ps later
+  (`runs/r16_clean_checkout.rst`).
 - Placement and the tree stage do not repeat byte for byte in every run:
   the placement's `optimize_mirroring` turned one NAND2 of 104,452 cells
   the other way in r14 than in r13 (the same netlist and reports), and the
