@@ -27,7 +27,8 @@ PLACE_INPUTS := $(FLOW)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan.tcl
 CTS_INPUTS := $(FLOW)/4_place.odb flow/settings.tcl flow/cts.tcl flow/scan.tcl flow/clock_report.tcl constraints/rudp_func.sdc
 GRT_INPUTS := $(FLOW)/5_cts.odb flow/settings.tcl flow/grt.tcl flow/clock_report.tcl constraints/rudp_func.sdc
 ROUTE_INPUTS := $(FLOW)/5_grt.odb flow/settings.tcl flow/route.tcl flow/route_check.tcl constraints/rudp_func.sdc
-ECO_INPUTS := $(FLOW)/6_route.odb flow/settings.tcl flow/eco_extract.tcl flow/eco.tcl flow/route_check.tcl constraints/rudp_func.sdc
+ECO_INPUTS := $(FLOW)/6_route.odb flow/settings.tcl flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/route_check.tcl \
+  constraints/rudp_func.sdc
 FINAL_INPUTS := $(FLOW)/6_eco.odb flow/settings.tcl flow/final.tcl flow/clock_report.tcl constraints/rudp_func.sdc
 GDS_INPUTS := $(FLOW)/6_final.def flow/gds.py
 CHECK_INPUTS := $(FLOW)/4_place.odb $(FLOW)/2_floorplan.odb flow/settings.tcl flow/check_floorplan.tcl
@@ -125,18 +126,9 @@ $(FLOW)/6_route.odb: $(SUMS)/route.sum
 # Repair on the extracted routed design, in rounds
 # A round that routes cells again writes 6_eco_N.odb, which the next round
 # reads on its own extraction; a round that meets timing writes 6_eco.odb.
+# A round whose router loses a pin's access point runs again (review row X21).
 $(FLOW)/6_eco.odb: $(SUMS)/eco.sum
-	rm -f $@ $(FLOW)/6_eco_1.odb $(FLOW)/6_eco_2.odb
-	ECO_EXTRACT_DB=$(FLOW)/6_route.odb ECO_EXTRACT_SPEF=$(FLOW)/6_eco_before.spef \
-	  $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/6_eco_extract.log
-	ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
-	for round in 2 3; do \
-	  [ -f $@ ] && break; \
-	  previous=$$((round - 1)); \
-	  ECO_EXTRACT_DB=$(FLOW)/6_eco_$$previous.odb ECO_EXTRACT_SPEF=$(FLOW)/6_eco_$$previous.spef \
-	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/6_eco_extract_$$round.log; \
-	  ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_$$round.log; \
-	done
+	FLOW=$(FLOW) OPENROAD="$(OPENROAD)" flow/eco_rounds.sh
 	test -f $@
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(SUMS)/final.sum

@@ -389,11 +389,16 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
        net of its scan input kept its wires: the router had taken up a
        net that the ECO did not drop.
      - serious
-     - open: not mended. The router's iterations are not called again in a
-       session (X14), so a mend must either keep the router off such pins
-       or route the round again in a fresh session with the failing pin's
-       net dropped as well.
-     - none yet; needs a clean-checkout run
+     - A round whose router stops on DRT-1231 writes the net of the
+       pin to a drop file and runs again in a fresh session
+       (``flow/eco_rounds.sh``), which drops that net's wires as well; up
+       to three attempts a round, and any other failure stops the stage.
+       The router is still never called twice in one session (X14).
+     - ``tests/eco_rounds_test.sh`` (the driver's decisions with a
+       stand-in for OpenROAD; it fails with a driver that retries every
+       failure), and the look-up of the pin's net read ``_005253_`` from
+       r16's error line on r16's routed database. Not yet run in a layout:
+       open until a clean-checkout run
 
 End of PPDU
 -----------

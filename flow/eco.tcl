@@ -415,6 +415,18 @@ foreach inst $changed {
     }
   }
 }
+# Drop also the nets whose pins lost their access point in an earlier
+# attempt of this round (review row X21, flow/eco_rounds.sh)
+source flow/route_check.tcl
+set drop_file $build/eco_drop_$eco_round.txt
+foreach name [read_drop_file $drop_file] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: $drop_file names $name, which is no net"
+  }
+  dict set touched_nets $name $net
+  puts "eco: $name dropped for a pin that lost its access point"
+}
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -430,12 +442,28 @@ puts "eco: [dict size $touched_nets] nets to route again"
 # After r09's and r12's router stopped on a pin without access, a second
 # call in the same session ended every iteration with hundreds of
 # violations, mostly between untouched clock nets and the supply rails.
+# A pin that loses its access point in a worker (DRT-1231) stops the
+# router; its net is written to the drop file, and flow/eco_rounds.sh runs
+# the round again in a fresh session (review row X21).
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
+utl::teeStringBegin
+set route_failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 12 -verbose 1} \
+  route_message]
+set route_log [utl::teeStringEnd]
+if {$route_failed} {
+  set pin [lost_access_pin $route_log]
+  if {$pin ne ""} {
+    set name [pin_net_name $block $pin]
+    set channel [open $drop_file a]
+    puts $channel $name
+    close $channel
+    puts "eco: retry: $pin lost its access point, net $name is dropped in the next attempt"
+  }
+  error "eco: detailed route stopped: $route_message"
+}
 if {[check_antennas]} {
   error "eco: the routed nets break antenna rules"
 }
-source flow/route_check.tcl
 check_router_violations $reports/eco_drc.rpt
 
 # Fill the rows again

@@ -22,3 +22,58 @@ proc check_router_violations {report} {
     error "detailed route left $count violations, listed in $report"
   }
 }
+
+# The pin on which the router stopped for a lost access point (DRT-1231),
+# read from the router's log; empty if it stopped for another reason
+proc lost_access_pin {log} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+    return $pin
+  }
+  return ""
+}
+
+# The net of a pin as the router names it: instance/terminal, or PIN/port
+proc pin_net_name {block pin} {
+  if {[regexp {^PIN/(.+)$} $pin -> port]} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "no port $port for the router's pin $pin"
+    }
+    set net [$bterm getNet]
+  } else {
+    set slash [string last / $pin]
+    if {$slash < 1} {
+      error "the router's pin $pin names no instance"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the router's pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "no terminal for the router's pin $pin"
+    }
+    set net [$iterm getNet]
+  }
+  if {$net eq "NULL"} {
+    error "the router's pin $pin has no net"
+  }
+  return [$net getName]
+}
+
+# The net names in a drop file, one a line; none if there is no file
+proc read_drop_file {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set names {}
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $channel
+  return $names
+}

@@ -157,11 +157,12 @@ release run take more than six hours.
 For the next run
 ----------------
 
-- X21 needs a mend in the flow before a clean checkout is worth running.
-  The two ways open are a route of the round again in a fresh session,
-  with the nets of the pins that lost access dropped as well, and a way
-  to keep the router off untouched nets; the first costs a repair and a
-  route for each retry.
+- X21: after r16, the ECO stage runs a round whose router stops on
+  DRT-1231 again in a fresh session, with the pin's net dropped as well
+  (``flow/eco_rounds.sh``, up to three attempts a round). Each attempt
+  costs the round's repair and its route up to the error, about 80
+  minutes at r16's pace. Keeping the router off untouched nets was not
+  tried.
 - Time: the run has to start at the beginning of a working period with
   nothing beside it, and the release run needs 22 minutes after it.
 

@@ -98,9 +98,11 @@ its ECO repaired setup from -53.5 to +3.1 ps and hold with 256 buffers and
 232 delays, and the route of its 907 nets stopped at its third iteration
 on DRT-1231 (the scan input of `u_writer_g0.gen_lane[3].lane_value[31]`
 without an access point), so the stage wrote no database (review row
-X21). The release needs that fault mended in the flow and then a `make
-signoff` from a clean checkout that ends in SIGNOFF PASS, and `signoff run
-signoff/rudp.toml --release` at the release commit, run alone. On
+X21). The ECO stage now runs such a round again in a fresh session with
+that net dropped as well (X21), which no layout run has exercised yet. The
+release needs a `make signoff` from a clean checkout that ends in SIGNOFF
+PASS, and `signoff run signoff/rudp.toml --release` at the release commit,
+run alone. On
 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
 design,bench,coverage,mutants`), with 91,064 cells in the synthesis report
 and a starting utilization of 48.18% in the frozen core.
@@ -252,7 +254,10 @@ Open:
   was stopped in its ECO (`runs/r15_clean_checkout.rst`); r16's ECO route
   stopped on a scan input without an access point (review row X21,
   `runs/r16_clean_checkout.rst`), which the padding of X14 did not
-  prevent. X21's mend is not written. Both runs' first ECO rounds read
+  prevent. X21's mend (the round runs again in a fresh session with the
+  pin's net dropped as well, `flow/eco_rounds.sh`) is tested only with a
+  stand-in for OpenROAD (`tests/eco_rounds_test.sh`) and has not run in a
+  layout. Both runs' first ECO rounds read
   setup of about -55 ps on the window's select paths (r14: -15.8) and
   left about 200 hold endpoints to the delays of X17 (r14: 65). The
   integration guide's pin, supply and clock figures are still those of run
@@ -371,11 +376,14 @@ result and can be a link to a cache folder.
 | `make picture` | the layout picture of a database (`PICTURE_DB`) |
 
 `make ci` runs the model test, the bench with coverage and mutants, the
-four-state check, the per-page latency check on the RTL, the flow through placement (global placement without timing
+four-state check, the per-page latency check on the RTL, the test of the
+ECO stage's round driver with a stand-in for OpenROAD
+(`tests/eco_rounds_test.sh`), the flow through placement (global placement without timing
 feedback, in `build/ci`) with the floorplan and scan check and its three
 planted faults, and `signoff --early`, and ends with a line of passed and
-failed counts. `.ci/run` installs what it needs and runs `make ci`; from a
-fresh clone of commit e74cf7f (release 1.1) with an empty home folder it
+failed counts. The round driver's test was added after the runs below
+and has run on its own only. `.ci/run` installs what it needs and runs
+`make ci`; from a fresh clone of commit e74cf7f (release 1.1) with an empty home folder it
 passed all six steps in 1,038 s. On commit 4b9789a, in a fresh clone with
 an empty home folder, its steps were run one by one and passed (model
 test, four-state check, latency on the RTL, flow through placement with
