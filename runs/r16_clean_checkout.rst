@@ -171,5 +171,8 @@ placement was made again from r16's routed database to read the
 neighbourhood of the flop, and the tree database was read for the late
 registers (above). A trial of the first way was started at 10:42 on r16's
 routed database, after the run had ended: the same round with the wires
-of ``_005253_`` dropped as well. Its outcome was not known when this
-record landed, so it decides nothing here.
+of ``_005253_`` dropped as well, as the ECO stage's retry now does. It
+repeated r16's repair (908 nets to route, r16's 907 and ``_005253_``) and
+the first router iteration (3,927 violations), and was in the second when
+this record landed; its outcome was not known then, so it decides nothing
+here.
