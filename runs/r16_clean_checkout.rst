@@ -173,6 +173,15 @@ registers (above). A trial of the first way was started at 10:42 on r16's
 routed database, after the run had ended: the same round with the wires
 of ``_005253_`` dropped as well, as the ECO stage's retry now does. It
 repeated r16's repair (908 nets to route, r16's 907 and ``_005253_``) and
-the first router iteration (3,927 violations), and was in the second when
-this record landed; its outcome was not known then, so it decides nothing
-here.
+router iterations 0 and 1 (3,927 and 563 violations), then ran on into
+iteration 2 past the point where r16 stopped 53 seconds in, with no
+DRT-1231: at 12:08 it was at 50 % of that iteration with 512 violations,
+when the end of the working period stopped it. Its end was not seen, so
+it shows only that dropping the net let the router past r16's stop::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 10% with 563 violations.
+        elapsed time = 00:00:56, memory = 32948.00 (MB).
+        ...
+        Completing 50% with 512 violations.
+        elapsed time = 00:03:35, memory = 31377.69 (MB).
