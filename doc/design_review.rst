@@ -9,7 +9,8 @@ the six-register read pipeline, the virtual occupancy rule and the loss
 queue) was reviewed again in the same way, which gave X1 to X10. Rows X11
 to X18 are faults that runs of the flow showed after release 1.1, and X19
 and X20 faults of release 1.2's RTL against the Interface specification's
-rules at the ports; X21 is a fault of the flow that run r16 showed. Each
+rules at the ports; X21 and X22 are faults of the flow that runs r16 and
+r17 showed. Each
 row gives the failing case, its severity, the fix now in the plan, the
 Interface specification or the flow, and the test or run that covers it.
 Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
@@ -397,8 +398,27 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
      - ``tests/eco_rounds_test.sh`` (the driver's decisions with a
        stand-in for OpenROAD; it fails with a driver that retries every
        failure), and the look-up of the pin's net read ``_005253_`` from
-       r16's error line on r16's routed database. Not yet run in a layout:
-       open until a clean-checkout run
+       r16's error line on r16's routed database. Run r17: the first round
+       lost the same pin as r16, the second attempt dropped its net and
+       passed that point, then lost the D input of
+       ``u_finisher.lane_upper[21]``, and the third attempt routed clean
+       (``runs/r17_clean_checkout.rst``). Open: each attempt costs about
+       52 minutes, and how many pins a round can lose is not bounded
+   * - X22
+     - In r17 the ECO's second round found 38 slew misses, up to 351.2 ps
+       against 320 ps, at the loads of ``net9995``, whose driver
+       ``place9996`` (``BUFx10``) stands 70 to 73 um from its 57 loads.
+       Four of them had read 320.05 to 320.27 ps before the first round,
+       whose swap to SLVT cleared them; after the first round's route
+       they were worse with the SLVT driver. The slew is the wire's (the
+       driver's own output slew is under 40 ps). The ECO mends slew only
+       by threshold swaps of drivers, so no round could end within the
+       limits.
+     - serious
+     - Not fixed. The earlier stages' slew repair has no margin, so a
+       long net can be left at the limit for the ECO, and the ECO cannot
+       buffer a net.
+     - ``runs/r17_clean_checkout.rst``; open
 
 End of PPDU
 -----------

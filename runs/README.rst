@@ -198,6 +198,17 @@ beside this table.
      - 91,064 (synthesis)
      - 13,187 (global route)
      - not counted (7,040 printed at the tree, 210 at global route, 256 and 232 delays in the ECO)
+   * - r17
+     - clean clone of ba74718 (1bc4d36's RTL, the ECO's retry of X21), ``make signoff`` from an empty ``build/``
+     - stopped in the ECO's second round: the first routed clean in its third attempt (X21); the second could not repair 38 slew misses on one net (X22)
+     - -53.5 (extracted, before the ECO); -2.9 before the second round
+     - -2,585 (extracted, before the ECO)
+     - -15.3 (extracted, before the ECO); +4.0 before the second round
+     - 0
+     - 0 router after the first round; DRC not reached
+     - 91,064 (synthesis)
+     - 13,187 (global route)
+     - not counted (7,040 printed at the tree, 210 at global route, 256 and 232 delays in the first round)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

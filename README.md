@@ -25,11 +25,14 @@ and record had nothing to judge). `runs/signoff.csv` is that run's record
 
 Main carries release 1.2.1's RTL, which mends two faults of release 1.2 at
 the ports (review rows X19 and X20), with its bench and documents. Its
-layout is not signed off. Two clean-checkout runs of `make signoff` on
+layout is not signed off. Three clean-checkout runs of `make signoff` on
 that RTL ended in the ECO stage: r15 was stopped there when its session
-had to land (`runs/r15_clean_checkout.rst`), and r16 stopped there on a
+had to land (`runs/r15_clean_checkout.rst`), r16 stopped there on a
 router error, a scan input left without an access point (review row X21,
-`runs/r16_clean_checkout.rst`). The figures below are release 1.2's.
+`runs/r16_clean_checkout.rst`), and r17 routed its first round clean in
+the third attempt of X21's retry but left 38 slew misses on one net that
+its second round could not repair (review row X22,
+`runs/r17_clean_checkout.rst`). The figures below are release 1.2's.
 
 ## Targets and results
 
@@ -99,8 +102,17 @@ its ECO repaired setup from -53.5 to +3.1 ps and hold with 256 buffers and
 on DRT-1231 (the scan input of `u_writer_g0.gen_lane[3].lane_value[31]`
 without an access point), so the stage wrote no database (review row
 X21). The ECO stage now runs such a round again in a fresh session with
-that net dropped as well (X21), which no layout run has exercised yet. The
-release needs a `make signoff` from a clean checkout that ends in SIGNOFF
+that net dropped as well (X21). Run r17, the same command in a fresh clone
+of ba74718, which adds that retry, repeated r16 up to the ECO (the
+detailed route in 82 minutes against r16's 103). Its first round lost
+r16's pin, then in a second attempt the D input of
+`u_finisher.lane_upper[21]`, and routed clean in the third, 2 hours 41
+minutes after the route. Its second round read setup -2.9 ps, hold +4.0
+ps and 38 slew misses, up to 351.2 ps against 320 ps, at the loads of one
+net whose `BUFx10` driver stands 70 to 73 um from its 57 loads. That
+slew is the wire's, and the ECO's only slew mend, a threshold swap of the
+driver, cannot shorten it (review row X22), so r17 was stopped in that
+round. The release needs a `make signoff` from a clean checkout that ends in SIGNOFF
 PASS, and `signoff run signoff/rudp.toml --release` at the release commit,
 run alone. On
 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
@@ -255,20 +267,25 @@ Open:
   stopped on a scan input without an access point (review row X21,
   `runs/r16_clean_checkout.rst`), which the padding of X14 did not
   prevent. X21's mend (the round runs again in a fresh session with the
-  pin's net dropped as well, `flow/eco_rounds.sh`) is tested only with a
-  stand-in for OpenROAD (`tests/eco_rounds_test.sh`) and has not run in a
-  layout. Both runs' first ECO rounds read
+  pin's net dropped as well, `flow/eco_rounds.sh`) ran in r17 and routed
+  the first round clean in its third attempt, after two different pins
+  had lost their access points; each attempt costs about 52 minutes and
+  the number of such pins is not bounded (`runs/r17_clean_checkout.rst`).
+  r17's second round left 38 slew misses on `net9995` that the ECO cannot
+  mend (review row X22): no stage before the ECO repairs slew with a
+  margin. The first ECO rounds of r15, r16 and r17 read
   setup of about -55 ps on the window's select paths (r14: -15.8) and
   left about 200 hold endpoints to the delays of X17 (r14: 65). The
   integration guide's pin, supply and clock figures are still those of run
   r11; its pins and supply straps were read again on r15's grid database
   and are unchanged, but its clock figures need a final database.
-- A clean-checkout `make signoff` has grown slower: r16 took 3 hours 32
-  minutes to reach the route of its ECO, whose first two iterations took 23
-  minutes each (r14's whole ECO route took 51 minutes for six), against 4
-  hours 8 minutes for the whole of r14. The detailed route took 77, 88 and
-  103 minutes in r14, r15 and r16; why was not traced. At r16's pace a
-  whole run and the release run take over six hours.
+- A clean-checkout `make signoff` of release 1.2.1 is slow: r17, with
+  nothing beside it, ended its detailed route 2 hours 37 minutes after
+  the start (the route 82 minutes; r16's 103 for the same iterations), and
+  each attempt of its first ECO round took 52 minutes, of which two
+  router iterations over the whole die took 36 (r14's whole ECO route took
+  51 minutes for six). A run whose first round needs no retry would take
+  about 4 hours 40 minutes, and the release run 22 minutes after it.
 - The `clk` registers after the tree spread over 130 ps at SS in r15 and
   r16 (r14: 67 ps): the flow's leaf balancing leaves nine registers in ten
   within 21 ps and a tail of one in twenty up to 76 ps later
