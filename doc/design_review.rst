@@ -417,7 +417,8 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
      - serious
      - Not fixed. The earlier stages' slew repair has no margin, so a
        long net can be left at the limit for the ECO, and the ECO cannot
-       buffer a net.
+       buffer a net. At global route the estimate read 289.3 ps where
+       the extraction after the detailed route read 320.3 ps.
      - ``runs/r17_clean_checkout.rst``; open
 
 End of PPDU

@@ -117,7 +117,13 @@ ended.
 
 Read after the stop, outside the flow, from ``6_route.odb`` and
 ``6_eco_1.odb`` with their extractions (read-only sessions in a scratch
-folder): the net's driver, loads, capacitances and slews above.
+folder): the net's driver, loads, capacitances and slews above. On
+``5_grt.odb`` with the global route's parasitic estimate, as the global
+route stage's repair sees it, the same loads read 286.2 ps
+(``_122237_/A1``) and 289.3 ps (``_121754_/A1``), against 314.4 and
+320.3 ps on the extraction after the detailed route: the estimate was
+about 10% short, and the stage's ``repair_design`` runs with no slew
+margin, so it left the net alone.
 
 Not reached
 -----------
@@ -147,8 +153,11 @@ For the next run
   and in both attempts the router stopped in its third iteration. A cheaper
   attempt, or a way to find such pins before the route, is needed.
 - X22: slew at the 320 ps limit on a long net is left to the ECO, whose
-  only slew mend is a threshold swap. Giving the earlier stages' slew
-  repair a margin, or the ECO a stronger mend than a swap, is needed.
+  only slew mend is a threshold swap. The global route stage's estimate
+  was about 10% short of the extraction on this net, so a slew margin
+  above that in its ``repair_design`` (``-slew_margin``, in percent)
+  would have buffered it; its cost in buffers and timing is not known
+  until a run shows it.
 - The ECO's first round is large in r16 and r17 (490 new or resized
   cells, 907 nets; r14 303 and 603), and each of its router iterations
   over the whole die takes about 17 minutes.
