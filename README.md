@@ -112,10 +112,9 @@ ps and 38 slew misses, up to 351.2 ps against 320 ps, at the loads of one
 net whose `BUFx10` driver stands 70 to 73 um from its 57 loads. That
 slew is the wire's, and the ECO's only slew mend, a threshold swap of the
 driver, cannot shorten it (review row X22), so r17 was stopped in that
-round. The release needs a `make signoff` from a clean checkout that ends in SIGNOFF
-PASS, and `signoff run signoff/rudp.toml --release` at the release commit,
-run alone. On
-1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
+round. The release needs a `make signoff` from a clean checkout that
+ends in SIGNOFF PASS, and `signoff run signoff/rudp.toml --release` at the
+release commit, run alone. On 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
 design,bench,coverage,mutants`), with 91,064 cells in the synthesis report
 and a starting utilization of 48.18% in the frozen core.
 
