@@ -156,8 +156,15 @@ For the next run
   only slew mend is a threshold swap. The global route stage's estimate
   was about 10% short of the extraction on this net, so a slew margin
   above that in its ``repair_design`` (``-slew_margin``, in percent)
-  would have buffered it; its cost in buffers and timing is not known
-  until a run shows it.
+  would have buffered it. A trial of the global route stage alone on
+  r17's ``5_cts.odb``, in a scratch folder with ``repair_design
+  -slew_margin 15`` and the flow otherwise unchanged, found 26 slew
+  misses at the 272 ps target, inserted 35 buffers on 19 nets and
+  resized 8 cells; ``net9995`` got a repeater by its loads, which then
+  read 152.5 ps on the estimate. The stage ended at -33.5 / -1,131 ps
+  and hold -6.0 ps (r17: -32.4 / -908 and -6.9) with 212 hold buffers
+  (210). What it does to the detailed route and the ECO is not known
+  until a run shows it; the flow is not changed.
 - The ECO's first round is large in r16 and r17 (490 new or resized
   cells, 907 nets; r14 303 and 603), and each of its router iterations
   over the whole die takes about 17 minutes.
