@@ -415,11 +415,24 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
        by threshold swaps of drivers, so no round could end within the
        limits.
      - serious
-     - Not fixed. The earlier stages' slew repair has no margin, so a
-       long net can be left at the limit for the ECO, and the ECO cannot
-       buffer a net. At global route the estimate read 289.3 ps where
-       the extraction after the detailed route read 320.3 ps.
-     - ``runs/r17_clean_checkout.rst``; open
+     - The earlier stages' slew repair had no margin, so a long net could
+       be left at the limit for the ECO, and the ECO could not buffer a
+       net. At global route the estimate read 289.3 ps where the
+       extraction after the detailed route read 320.3 ps. Two mends: the
+       global-route stage repairs slew with a 15% margin
+       (``repair_design -slew_margin 15``), and an ECO round whose swaps
+       leave a net over its slew limit puts a ``BUFx6f`` at the centre of
+       that net's loads, ahead of its timing repair, and routes it. Trial
+       of the first, the global-route stage alone on r17's tree: 26 slew
+       misses at the margin's 272 ps, 35 buffers on 19 nets, ``net9995``
+       buffered by its loads (152.5 ps estimated), stage result -33.5 /
+       -1,131 ps against r17's -32.4 / -908. Trial of the second, r17's
+       second round on its own input up to the route: ``net9995`` buffered
+       at (150.4, 140.7) um, its loads at 62 to 121 ps on the estimate,
+       no slew miss left, setup +3.05 ps after one resize, hold +5.0 ps;
+       the trial stopped before the route.
+     - ``runs/r17_clean_checkout.rst``; the next clean-checkout run; open
+       until a run passes
 
 End of PPDU
 -----------

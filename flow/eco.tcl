@@ -168,6 +168,32 @@ if {$slew_misses} {
     [dict size $drivers] $slew_misses [expr {$hold_slack * 1e12}]]
 }
 
+# Note the nets whose slew the swaps leave
+# In r17 one BUFx10 drove 57 loads 70 um away; its output slew was 20 to 37
+# ps, so the wire set the slew at the loads (up to 351 ps against 320), and
+# no swap could mend it (review row X22). Each such net gets a buffer by its
+# loads in the placing part of the round below.
+set slew_nets [dict create]
+if {$slew_misses} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      puts "eco: clock net [get_full_name $net] misses slew at $name; no buffer is added to a clock net"
+      continue
+    }
+    dict set slew_nets [get_full_name $net] $net
+  }
+  puts "eco: [dict size $slew_nets] nets still miss slew after the swaps"
+}
+
 # Repair hold by slower threshold swaps
 # Cells on a path that misses hold move one flavour slower (SLVT to LVT, LVT
 # to RVT), again without new routing. A swap stays only if every setup path
@@ -276,6 +302,34 @@ proc repair_around_torn_routes {args} {
     set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
   }
 }
+# Buffer each net that still misses slew
+# The buffer stands at the centre of the net's loads and drives them all, so
+# the long wire from the driver carries one load. It goes in ahead of the
+# timing repair, which then sees its delay.
+set slew_buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+set slew_inserted 0
+set dbu [$block getDefUnits]
+dict for {name net} $slew_nets {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} {
+    error "eco: net $name misses slew and has no load pin"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $loads] / $dbu}]
+  set y [expr {$sum_y / [llength $loads] / $dbu}]
+  incr slew_inserted
+  insert_buffer -buffer_cell $slew_buffer_cell -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_slew_${eco_round}_$slew_inserted -net_name eco_slew_net_${eco_round}_$slew_inserted
+  puts [format "eco: net %s, %d loads, buffered at (%.1f, %.1f) um for slew" $name [llength $loads] $x $y]
+}
+puts "eco: $slew_inserted slew buffers inserted"
+
 if {[sta::worst_slack_cmd max] < 0} {
   repair_around_torn_routes -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 }

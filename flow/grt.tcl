@@ -41,7 +41,13 @@ report_worst_slack -min >> $reports/grt_before_repair.rpt
 # The incremental router stopped with an edge usage of 65535 (GRT-0229)
 # during repair, so the design is repaired, legalized and routed again whole,
 # which takes half a minute.
-repair_design
+# The slew repair keeps 15% below the limit. On r17 the global routes'
+# estimate read a 57-load net's slew about 10% under the extraction after
+# the detailed route (286 against 314 ps, 289 against 320), so repair_design
+# left it alone and the routed net missed the limit by up to 31 ps, which
+# no threshold swap could mend (review row X22). With the margin, a trial
+# of this stage on r17's tree buffered that net and 18 others (35 buffers).
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 4
 detailed_placement
