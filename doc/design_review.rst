@@ -9,8 +9,8 @@ the six-register read pipeline, the virtual occupancy rule and the loss
 queue) was reviewed again in the same way, which gave X1 to X10. Rows X11
 to X18 are faults that runs of the flow showed after release 1.1, and X19
 and X20 faults of release 1.2's RTL against the Interface specification's
-rules at the ports; X21 and X22 are faults of the flow that runs r16 and
-r17 showed. Each
+rules at the ports; X21 to X23 are faults of the flow that runs r16 to
+r18 showed. Each
 row gives the failing case, its severity, the fix now in the plan, the
 Interface specification or the flow, and the test or run that covers it.
 Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
@@ -431,8 +431,38 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
        at (150.4, 140.7) um, its loads at 62 to 121 ps on the estimate,
        no slew miss left, setup +3.05 ps after one resize, hold +5.0 ps;
        the trial stopped before the route.
-     - ``runs/r17_clean_checkout.rst``; the next clean-checkout run; open
-       until a run passes
+     - clean-checkout run r18 (``runs/r18_clean_checkout.rst``): the
+       global route's margin put 35 buffers on 19 nets, as in the trial;
+       the ECO's first round still found 51 slew misses on the
+       extraction, on two nets of 80 and 87 loads, and buffered both; its
+       second round read no slew miss, and sign-off's electrical check
+       passed (worst slew 305.5 ps at SS against 320 ps)
+   * - X23
+     - In r18 the ECO's second round met timing by one threshold swap
+       (``_097662_``, ``NAND2x1`` RVT to SLVT) and wrote the final
+       database, on the rule that a swap keeps every wire. It does not:
+       ``repair_timing`` run with the incremental global router dropped
+       the wires of all three nets of the swapped cell (``_037553_``,
+       ``_037554_``, ``net12808``), and sign-off's routing, LVS and
+       parasitics checks found them open. Read again outside the flow on
+       the round's input, ``replace_cell`` alone kept the wires, and the
+       round's ``repair_timing -sequence vt_swap`` dropped them. A round
+       that routes afterwards routes every net without wires, so such
+       nets come out routed (r18's ``6_eco_1.odb`` has none without a
+       wire; whether the first round's swaps had dropped wires too was
+       not traced); only a round that ends on swaps alone leaves them
+       open.
+     - serious
+     - A round whose swaps meet timing counts the signal nets without a
+       wire; if there are any, it routes them with no other change and
+       the next round judges them on a fresh extraction, so the stage now
+       has four rounds. Every routed round, the round that keeps its
+       input, and the final stage stop on a signal net without a wire
+       (``check_wired_nets`` in ``flow/route_check.tcl``), which failed on
+       r18's ``6_eco.odb`` (3 nets) and passed on its ``6_eco_1.odb``.
+       ``tests/eco_rounds_test.sh`` has a case for the fourth round.
+     - ``runs/r18_clean_checkout.rst``; open until a clean-checkout run
+       passes
 
 End of PPDU
 -----------

@@ -4,17 +4,21 @@ source flow/settings.tcl
 
 # Pick the round
 # Each round reads the design on freshly extracted wires. A round that meets
-# timing by threshold swaps alone, which keep every wire, writes the final
-# database. A round that must place and route cells writes its own, which
-# the next round reads again, since the router also moves wires of nets
-# that it was not asked to route: in r13 the 80-load select net of the
+# timing with no change, or by threshold swaps that leave every wire in
+# place, writes the final database. A round that must place and route cells,
+# or route the nets whose wires its swaps dropped (review row X23), writes
+# its own, which the next round reads again, since the router also moves
+# wires of nets that it was not asked to route: in r13 the 80-load select net of the
 # window (net13430) gained 2% of resistance beside the new hold buffers, and
 # the window's select paths fell from 0.0 ps after the swaps to -21.1 ps.
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
   set eco_round $::env(ECO_ROUND)
 }
-set eco_rounds 3
+# A round that met timing by swaps alone and routed their nets again (review
+# row X23) needs one more round to judge them on a fresh extraction, so the
+# stage has four rounds.
+set eco_rounds 4
 if {$eco_round == 1} {
   set eco_in $build/6_route.odb
   set eco_spef $build/6_eco_before.spef
@@ -26,6 +30,7 @@ set eco_out $build/6_eco.odb
 open_checkpoint $eco_in
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+source flow/route_check.tcl
 
 # Read the extracted wires, then the constraints
 # at_mean_arrival picks the register nearest the mean clock arrival when the
@@ -61,6 +66,7 @@ puts [format "eco: round %d, worst setup %.1f ps, worst hold %.1f ps, %d slew mi
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses]
 if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_misses} {
   puts "eco: nothing to repair"
+  check_wired_nets $block "the round's input"
   write_db $eco_out
   exit
 }
@@ -88,8 +94,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup by threshold swaps
-# Swaps between flavours keep each cell's footprint and pins, so the routed
-# wires stay as they are and no routing is needed. The margins are those of
+# Swaps between flavours keep each cell's footprint and pins, so no cell
+# moves. With the incremental router running, though, the repair drops the
+# wires of every net of a swapped cell (review row X23, r18's second round),
+# so those nets are checked below and routed again. The margins are those of
 # the sign-off limits, since the wires are final. The incremental router
 # must be running before any cell changes, since the database reports each
 # change to it.
@@ -258,11 +266,24 @@ for {set round 0} {$round < 3 && $hold_slack < 0} {incr round} {
     break
   }
 }
+# Keep the swaps if they meet timing and every net kept its wires
+# The repair drops the wires of the nets of each cell that it swaps (review
+# row X23), so those nets are routed again, with no other change, and the
+# next round judges them.
+set route_only 0
 if {$hold_slack >= 0 && $setup_slack >= 0 && !$slew_misses} {
-  write_db $eco_out
-  exit
+  set unwired [unwired_nets $block]
+  if {![llength $unwired]} {
+    write_db $eco_out
+    exit
+  }
+  if {$eco_round >= $eco_rounds} {
+    error "eco: round $eco_round met timing by swaps, but [llength $unwired] nets lost their wires and no round is left"
+  }
+  puts "eco: timing met by swaps; [llength $unwired] nets lost their wires in them and are routed again"
+  set route_only 1
 }
-if {$eco_round >= $eco_rounds} {
+if {!$route_only && $eco_round >= $eco_rounds} {
   error [format "eco: round %d leaves setup %.1f ps, hold %.1f ps and %d slew misses after its swaps" $eco_round \
     [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses]
 }
@@ -302,115 +323,117 @@ proc repair_around_torn_routes {args} {
     set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
   }
 }
-# Buffer each net that still misses slew
-# The buffer stands at the centre of the net's loads and drives them all, so
-# the long wire from the driver carries one load. It goes in ahead of the
-# timing repair, which then sees its delay.
-set slew_buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
-set slew_inserted 0
-set dbu [$block getDefUnits]
-dict for {name net} $slew_nets {
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {![llength $loads]} {
-    error "eco: net $name misses slew and has no load pin"
+if {!$route_only} {
+  # Buffer each net that still misses slew
+  # The buffer stands at the centre of the net's loads and drives them all, so
+  # the long wire from the driver carries one load. It goes in ahead of the
+  # timing repair, which then sees its delay.
+  set slew_buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+  set slew_inserted 0
+  set dbu [$block getDefUnits]
+  dict for {name net} $slew_nets {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+      error "eco: net $name misses slew and has no load pin"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $loads] / $dbu}]
+    set y [expr {$sum_y / [llength $loads] / $dbu}]
+    incr slew_inserted
+    insert_buffer -buffer_cell $slew_buffer_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew_${eco_round}_$slew_inserted -net_name eco_slew_net_${eco_round}_$slew_inserted
+    puts [format "eco: net %s, %d loads, buffered at (%.1f, %.1f) um for slew" $name [llength $loads] $x $y]
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load $loads {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set x [expr {$sum_x / [llength $loads] / $dbu}]
-  set y [expr {$sum_y / [llength $loads] / $dbu}]
-  incr slew_inserted
-  insert_buffer -buffer_cell $slew_buffer_cell -load_pins $loads -location [list $x $y] \
-    -buffer_name eco_slew_${eco_round}_$slew_inserted -net_name eco_slew_net_${eco_round}_$slew_inserted
-  puts [format "eco: net %s, %d loads, buffered at (%.1f, %.1f) um for slew" $name [llength $loads] $x $y]
-}
-puts "eco: $slew_inserted slew buffers inserted"
+  puts "eco: $slew_inserted slew buffers inserted"
 
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_around_torn_routes -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
-}
-repair_around_torn_routes -hold -hold_margin $hold_margin_ps
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_around_torn_routes -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+  }
+  repair_around_torn_routes -hold -hold_margin $hold_margin_ps
 
-# Delay the hold paths that the repair leaves
-# On r13's first ECO database the path u_writer_g0.in_tone[3] -> NOR2 ->
-# gen_lane[1].lane_value[3] read -2.5 ps at FF; the second round's repair
-# reported its margin met but put no cell on that path, and routed again it
-# read -3.1 ps. On r13's second-round database the repair again inserted 8
-# buffers, reported +5.0 ps, and left this path and lane_value[6] without a
-# cell. Nets that the repair changed have lost their extracted parasitics,
-# so its own final slack is not trusted here: each endpoint that missed the margin
-# on the extracted wires and still has no new cell on its worst hold path
-# gets RVT BUFx2 delays (about 10 ps each at FF) for its miss, at the first
-# input pin, walking back from the endpoint, whose setup paths have 40 ps to
-# spare, so that only that branch is slowed. The buffers stand beside the
-# pin's cell. An endpoint with no such pin stops the stage; the next round
-# judges the delays on extracted wires.
-set hold_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
-set hold_buffer_ps 10.0
-set untouched {}
-dict for {endpoint entry} $hold_misses {
-  lassign $entry slack endpoint_pin
-  set path_end [lindex [find_timing_paths -path_delay min -to $endpoint_pin -group_path_count 1] 0]
-  if {$path_end eq ""} {
-    continue
-  }
-  # A path lists its pins from the endpoint back to the clock source; the
-  # data pins end at a port or at a pin on a clock net.
-  set path_pins {}
-  foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port] || [get_property $pin is_register_clock]} {
-      break
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
-      break
-    }
-    lappend path_pins $pin
-  }
-  set repaired 0
-  foreach pin $path_pins {
-    if {![dict exists $before [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
-      set repaired 1
-    }
-  }
-  if {!$repaired} {
-    lappend untouched $endpoint $slack $path_pins
-  }
-}
-set hold_inserted 0
-foreach {endpoint slack path_pins} $untouched {
-  set found ""
-  foreach pin $path_pins {
-    if {[get_property $pin direction] ne "input"} {
+  # Delay the hold paths that the repair leaves
+  # On r13's first ECO database the path u_writer_g0.in_tone[3] -> NOR2 ->
+  # gen_lane[1].lane_value[3] read -2.5 ps at FF; the second round's repair
+  # reported its margin met but put no cell on that path, and routed again it
+  # read -3.1 ps. On r13's second-round database the repair again inserted 8
+  # buffers, reported +5.0 ps, and left this path and lane_value[6] without a
+  # cell. Nets that the repair changed have lost their extracted parasitics,
+  # so its own final slack is not trusted here: each endpoint that missed the margin
+  # on the extracted wires and still has no new cell on its worst hold path
+  # gets RVT BUFx2 delays (about 10 ps each at FF) for its miss, at the first
+  # input pin, walking back from the endpoint, whose setup paths have 40 ps to
+  # spare, so that only that branch is slowed. The buffers stand beside the
+  # pin's cell. An endpoint with no such pin stops the stage; the next round
+  # judges the delays on extracted wires.
+  set hold_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  set hold_buffer_ps 10.0
+  set untouched {}
+  dict for {endpoint entry} $hold_misses {
+    lassign $entry slack endpoint_pin
+    set path_end [lindex [find_timing_paths -path_delay min -to $endpoint_pin -group_path_count 1] 0]
+    if {$path_end eq ""} {
       continue
     }
-    set through [find_timing_paths -path_delay max -group_path_count 1 -through $pin]
-    if {![llength $through] || [[lindex $through 0] slack] > 40e-12} {
-      set found $pin
-      break
+    # A path lists its pins from the endpoint back to the clock source; the
+    # data pins end at a port or at a pin on a clock net.
+    set path_pins {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin is_register_clock]} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        break
+      }
+      lappend path_pins $pin
+    }
+    set repaired 0
+    foreach pin $path_pins {
+      if {![dict exists $before [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        set repaired 1
+      }
+    }
+    if {!$repaired} {
+      lappend untouched $endpoint $slack $path_pins
     }
   }
-  if {$found eq ""} {
-    error "eco: no pin on the hold path to $endpoint takes a delay"
+  set hold_inserted 0
+  foreach {endpoint slack path_pins} $untouched {
+    set found ""
+    foreach pin $path_pins {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set through [find_timing_paths -path_delay max -group_path_count 1 -through $pin]
+      if {![llength $through] || [[lindex $through 0] slack] > 40e-12} {
+        set found $pin
+        break
+      }
+    }
+    if {$found eq ""} {
+      error "eco: no pin on the hold path to $endpoint takes a delay"
+    }
+    set count [expr {int(ceil(($hold_margin_ps - $slack) / $hold_buffer_ps))}]
+    set db_pin [sta::sta_to_db_pin $found]
+    lassign [$db_pin getAvgXY] ok x y
+    set dbu [$block getDefUnits]
+    for {set k 0} {$k < $count} {incr k} {
+      incr hold_inserted
+      insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $found] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_${eco_round}_$hold_inserted -net_name eco_hold_net_${eco_round}_$hold_inserted
+    }
+    puts [format "eco: %s left at %.1f ps by the repair, %d delays at %s" $endpoint $slack $count \
+      [[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]]
   }
-  set count [expr {int(ceil(($hold_margin_ps - $slack) / $hold_buffer_ps))}]
-  set db_pin [sta::sta_to_db_pin $found]
-  lassign [$db_pin getAvgXY] ok x y
-  set dbu [$block getDefUnits]
-  for {set k 0} {$k < $count} {incr k} {
-    incr hold_inserted
-    insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $found] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold_${eco_round}_$hold_inserted -net_name eco_hold_net_${eco_round}_$hold_inserted
-  }
-  puts [format "eco: %s left at %.1f ps by the repair, %d delays at %s" $endpoint $slack $count \
-    [[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]]
+  puts "eco: $hold_inserted hold delays inserted"
 }
-puts "eco: $hold_inserted hold delays inserted"
 
 # Find new, resized and removed cells
 # A threshold swap keeps its footprint and pins, so a cell that the repair
@@ -471,7 +494,6 @@ foreach inst $changed {
 }
 # Drop also the nets whose pins lost their access point in an earlier
 # attempt of this round (review row X21, flow/eco_rounds.sh)
-source flow/route_check.tcl
 set drop_file $build/eco_drop_$eco_round.txt
 foreach name [read_drop_file $drop_file] {
   set net [$block findNet $name]
@@ -488,6 +510,7 @@ dict for {name net} $touched_nets {
   }
 }
 puts "eco: [dict size $touched_nets] nets to route again"
+puts "eco: [llength [unwired_nets $block]] signal nets have no wire before the route"
 
 # Route the changed nets
 # The route stops at its twelfth iteration, since the ECO route of r11
@@ -519,6 +542,7 @@ if {[check_antennas]} {
   error "eco: the routed nets break antenna rules"
 }
 check_router_violations $reports/eco_drc.rpt
+check_wired_nets $block "the routed round"
 
 # Fill the rows again
 set fill_cells {}

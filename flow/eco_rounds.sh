@@ -18,7 +18,7 @@ set -eo pipefail
 : "${FLOW:?FLOW is not set}"
 : "${OPENROAD:?OPENROAD is not set}"
 logs=$FLOW/logs
-rounds=3
+rounds=4
 attempts=3
 mkdir -p "$logs"
 rm -f "$FLOW/6_eco.odb" "$FLOW"/6_eco_[0-9].odb "$FLOW"/eco_drop_[0-9].txt

@@ -5,6 +5,10 @@ source flow/clock_report.tcl
 open_checkpoint $build/6_eco.odb
 set ::clock_tree_built 1
 
+# Stop on a net without wires (review row X23)
+source flow/route_check.tcl
+check_wired_nets [ord::get_db_block] 6_eco.odb
+
 # Write the views
 # They are written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb

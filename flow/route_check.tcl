@@ -77,3 +77,33 @@ proc read_drop_file {file} {
   close $channel
   return $names
 }
+
+# Signal nets that join two or more pins and have no wire
+# The timing repair of an ECO round, run with the incremental global router,
+# drops the wires of every net of a cell that it swaps to another flavour
+# (review row X23): a round that ended on swaps alone wrote r18's final
+# database with three such nets, which sign-off found open.
+proc unwired_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Stop on any such net
+proc check_wired_nets {block where} {
+  set names [unwired_nets $block]
+  puts "route: [llength $names] signal nets without a wire in $where"
+  if {[llength $names]} {
+    error "[llength $names] signal nets have no wire in $where, among them [lrange $names 0 9]"
+  }
+}

@@ -209,6 +209,17 @@ beside this table.
      - 91,064 (synthesis)
      - 13,187 (global route)
      - not counted (7,040 printed at the tree, 210 at global route, 256 and 232 delays in the first round)
+   * - r18
+     - clean clone of b76478f (1bc4d36's RTL, X21's retry, X22's slew mends), ``make signoff`` from an empty ``build/``
+     - whole run; SIGNOFF FAIL on three nets left without wires by the second ECO round's one threshold swap (X23)
+     - -37.6 (extracted, before the ECO); +0.13 at sign-off, with three nets open
+     - -649 (extracted, before the ECO)
+     - -21.3 (extracted, before the ECO); +1.6 at sign-off, with three nets open
+     - 0
+     - 0 router; 3 opens at sign-off; DRC clean on the windows drawn
+     - 91,064 (synthesis)
+     - 13,192 (global route)
+     - not counted (212 printed at global route, 251 and 216 delays in the first round)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

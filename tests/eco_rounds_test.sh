@@ -81,8 +81,10 @@ case_run other "other" 1 "round 1 stopped in attempt 1"
 case_run always "lost lost lost" 1 "lost a pin's access in each of 3 attempts"
 # A round that ends well but writes no database stops the stage
 case_run nothing "nothing" 1 "round 1 wrote no database"
-# Three routed rounds without meeting timing stop the stage
-case_run rounds "routed routed routed" 1 "no round met timing"
+# Four routed rounds without meeting timing stop the stage
+case_run rounds "routed routed routed routed" 1 "no round met timing"
+# A fourth round follows three routed rounds
+case_run fourth "routed routed routed met" 0 "eco.tcl round 4 outcome met"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -32,7 +32,12 @@ router error, a scan input left without an access point (review row X21,
 `runs/r16_clean_checkout.rst`), and r17 routed its first round clean in
 the third attempt of X21's retry but left 38 slew misses on one net that
 its second round could not repair (review row X22,
-`runs/r17_clean_checkout.rst`). The figures below are release 1.2's.
+`runs/r17_clean_checkout.rst`). r18, with X22's mends, ran whole and
+ended in SIGNOFF FAIL: its ECO's last round met timing by one threshold
+swap, which dropped the wires of that cell's three nets, and sign-off
+found them open (review row X23, `runs/r18_clean_checkout.rst`). Main
+now carries X23's mend, which no layout run has yet used. The figures
+below are release 1.2's.
 
 ## Targets and results
 
@@ -114,7 +119,25 @@ slew is the wire's, and the ECO's only slew mend, a threshold swap of the
 driver, cannot shorten it (review row X22), so r17 was stopped in that
 round. The release needs a `make signoff` from a clean checkout that
 ends in SIGNOFF PASS, and `signoff run signoff/rudp.toml --release` at the
-release commit, run alone. On 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
+release commit, run alone.
+
+Run r18, the same command in a fresh clone of b76478f, which adds two
+slew mends (review row X22: the global route repairs slew with a 15%
+margin, and an ECO round buffers a net that its swaps leave over the
+limit), ran from RTL to the `signoff` run in 4 hours 12 minutes. Its
+first ECO round buffered two nets of 80 and 87 loads that still missed
+slew on the extraction, lost one pin's access point (X21) and routed 879
+nets clean in its second attempt; its second round met timing by one
+threshold swap and wrote the final database. That swap, made by
+`repair_timing` with the incremental global router running, dropped the
+wires of the cell's three nets, and `signoff` failed routing, LVS and
+parasitics on those three open nets; every other check passed (review
+row X23). The ECO now routes the nets that a round's swaps leave without
+wires and judges them in a further round, and every routed round, the
+kept round and the final stage stop on a signal net without a wire.
+That mend is on main and needs its own clean-checkout run.
+
+On 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
 design,bench,coverage,mutants`), with 91,064 cells in the synthesis report
 and a starting utilization of 48.18% in the frozen core.
 
@@ -270,15 +293,21 @@ Open:
   the first round clean in its third attempt, after two different pins
   had lost their access points; each attempt costs about 52 minutes and
   the number of such pins is not bounded (`runs/r17_clean_checkout.rst`).
-  r17's second round left 38 slew misses on `net9995` that the ECO cannot
-  mend (review row X22): no stage before the ECO repairs slew with a
-  margin. The first ECO rounds of r15, r16 and r17 read
+  r17's second round left 38 slew misses on `net9995` that the ECO could
+  not mend (review row X22); r18 ran with X22's two mends and met the
+  slew limit, but its last ECO round wrote three nets without wires, so
+  it failed sign-off (review row X23, mended on main, not yet run in a
+  layout). r18 lost one pin's access point (X21) and paid 49 minutes for
+  it. The first ECO rounds of r15, r16 and r17 read
   setup of about -55 ps on the window's select paths (r14: -15.8) and
   left about 200 hold endpoints to the delays of X17 (r14: 65). The
   integration guide's pin, supply and clock figures are still those of run
   r11; its pins and supply straps were read again on r15's grid database
   and are unchanged, but its clock figures need a final database.
-- A clean-checkout `make signoff` of release 1.2.1 is slow: r17, with
+- A clean-checkout `make signoff` of release 1.2.1 takes most of a
+  working period: r18 took 4 hours 12 minutes to the end of its `signoff`
+  run (detailed route ended at 1 hour 47 minutes, the ECO's first round
+  1 hour 46 minutes with one retry). r17, with
   nothing beside it, ended its detailed route 2 hours 37 minutes after
   the start (the route 82 minutes; r16's 103 for the same iterations), and
   each attempt of its first ECO round took 52 minutes, of which two
