@@ -127,6 +127,10 @@ on the workload (an estimate, resting on the pages' typical-only view),
 utilization 50.48% placed. ``runs/signoff.csv`` of the run's checkout
 holds these figures; it is not committed, since the run is not signed off.
 
+``runs/r18_route.png`` is the final database of r18 (``make picture``
+with ``PICTURE_DB`` set to it): pages in blue, flops yellow, logic green,
+buffers orange, clock gates magenta, pins red.
+
 Time
 ----
 
