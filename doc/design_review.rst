@@ -402,8 +402,14 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
        lost the same pin as r16, the second attempt dropped its net and
        passed that point, then lost the D input of
        ``u_finisher.lane_upper[21]``, and the third attempt routed clean
-       (``runs/r17_clean_checkout.rst``). Open: each attempt costs about
-       52 minutes, and how many pins a round can lose is not bounded
+       (``runs/r17_clean_checkout.rst``). Run r18: the first round lost
+       the scan input of ``u_writer_g0.gen_lane[1].lane_value[52]`` and
+       routed clean in the second attempt; a trial of r18's second round
+       with X23's mend, routing three nets with no cell moved, lost the
+       scan enable of ``u_writer_g3.gen_lane[1].lane_value[92]``, so the
+       losses do not come from the ECO's placement
+       (``runs/r18_clean_checkout.rst``). Open: each attempt costs 45 to
+       57 minutes, and how many pins a round can lose is not bounded
    * - X22
      - In r17 the ECO's second round found 38 slew misses, up to 351.2 ps
        against 320 ps, at the loads of ``net9995``, whose driver

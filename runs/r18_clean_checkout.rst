@@ -141,6 +141,32 @@ the attempt that lost a pin and 57 for the one that routed; its second
 round, extraction included, took 3 minutes. The project's checks and the ``signoff`` run ended
 at 23:25, 4 hours 12 minutes after the start.
 
+Trial of the X23 mend
+---------------------
+
+The mended ECO (commit a8f0e40) ran r18's second round again outside the
+flow, in a scratch folder, on r18's ``6_eco_1.odb`` and its extraction::
+
+    eco: round 2, worst setup -0.0 ps, worst hold 1.6 ps, 0 slew misses
+    eco: 1 threshold swaps, worst setup 0.1 ps, worst hold 1.6 ps
+    eco: timing met by swaps; 3 nets lost their wires in them and are routed again
+    eco: 0 new or resized cells, 0 removed, threshold swaps kept in place
+    eco: 3 signal nets have no wire before the route
+
+So the mend found the three nets. Routing only them, the router still
+swept the whole die: 242 violations after its first iteration (20
+minutes) and 225 after its second (15 minutes), and in its third it lost
+a pin's access point as in X21, on a net that no cell change had
+touched::
+
+    [ERROR DRT-1231] Pin u_writer_g3.gen_lane\[1\].lane_value\[92\]$_SDFF_PN0_/SE does not have access point
+    eco: retry: u_writer_g3.gen_lane\[1\].lane_value\[92\]$_SDFF_PN0_/SE lost its access point, net net2095 is dropped in the next attempt
+
+A round with no new, resized or moved cell thus also loses access
+points, so X21 does not come from the ECO's placement. The second
+attempt of that trial was started at 00:19 and its end was not seen
+before this record landed.
+
 For the next run
 ----------------
 
@@ -150,7 +176,10 @@ For the next run
   the routed rounds, the kept round and the final stage stop on any
   signal net without a wire.
 - X21 stays: one lost pin again (the scan input of
-  ``u_writer_g0.gen_lane[1].lane_value[52]``) cost 49 minutes.
+  ``u_writer_g0.gen_lane[1].lane_value[52]``) cost 49 minutes, and the
+  trial above lost one in a route of three nets with no cell moved. Each
+  ECO route sweeps the whole die (15 to 20 minutes an iteration even for
+  three nets), and every loss so far came in the third iteration.
 - Setup closed with 0.13 ps to spare at SS: a run whose ECO lands a
   little differently can miss by as much, which the ECO's next round
   would repair.

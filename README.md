@@ -135,7 +135,11 @@ parasitics on those three open nets; every other check passed (review
 row X23). The ECO now routes the nets that a round's swaps leave without
 wires and judges them in a further round, and every routed round, the
 kept round and the final stage stop on a signal net without a wire.
-That mend is on main and needs its own clean-checkout run.
+That mend is on main and needs its own clean-checkout run. A trial of
+it on r18's second round, outside the flow, found the three nets and
+routed them, and its router lost a pin's access point (X21) on a net
+that no change had touched; the trial's second attempt had not ended
+when this README was written (`runs/r18_clean_checkout.rst`).
 
 On 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
 design,bench,coverage,mutants`), with 91,064 cells in the synthesis report
