@@ -467,6 +467,11 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
        (``check_wired_nets`` in ``flow/route_check.tcl``), which failed on
        r18's ``6_eco.odb`` (3 nets) and passed on its ``6_eco_1.odb``.
        ``tests/eco_rounds_test.sh`` has a case for the fourth round.
+       Trial outside the flow on r18's second round: it found the three
+       nets and routed them (clean in the second attempt, X21), a third
+       round kept that database, and ``signoff`` passed routing, LVS,
+       parasitics, slack, electrical, clocks and corners on it (setup
+       +0.71 ps, hold +1.36 ps; the other checks not run).
      - ``runs/r18_clean_checkout.rst``; open until a clean-checkout run
        passes
 

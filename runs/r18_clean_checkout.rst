@@ -164,8 +164,15 @@ touched::
 
 A round with no new, resized or moved cell thus also loses access
 points, so X21 does not come from the ECO's placement. The second
-attempt of that trial was started at 00:19 and its end was not seen
-before this record landed.
+attempt, started at 00:19 with ``net2095`` dropped as well, routed clean
+(242, 225 and then 0 violations). A third round on its fresh extraction
+read setup +0.7 ps, hold +1.4 ps and no slew miss, and kept its input.
+The final stage and the GDS ran as in the flow, and ``signoff run
+--only routing,lvs,parasitics,slack,electrical,clocks,corners`` on that
+scratch database passed all seven checks (setup +0.71 ps at SS, hold
++1.36 ps at FF, no open net): SIGNOFF PARTIAL, since the other checks
+were not run, so it is not a sign-off. The scratch folder and its logs
+were not kept; these figures are those read from its logs at the time.
 
 For the next run
 ----------------

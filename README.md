@@ -138,8 +138,11 @@ kept round and the final stage stop on a signal net without a wire.
 That mend is on main and needs its own clean-checkout run. A trial of
 it on r18's second round, outside the flow, found the three nets and
 routed them, and its router lost a pin's access point (X21) on a net
-that no change had touched; the trial's second attempt had not ended
-when this README was written (`runs/r18_clean_checkout.rst`).
+that no change had touched; its second attempt routed clean, a third
+round kept it, and seven of `signoff`'s checks (routing, LVS,
+parasitics, slack, electrical, clocks, corners) passed on that scratch
+database with setup +0.71 ps and hold +1.36 ps, which is not a sign-off
+(`runs/r18_clean_checkout.rst`).
 
 On 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
 design,bench,coverage,mutants`), with 91,064 cells in the synthesis report
