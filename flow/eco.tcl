@@ -95,13 +95,11 @@ foreach inst [$block getInsts] {
 
 # Repair setup by threshold swaps
 # Swaps between flavours keep each cell's footprint and pins, so no cell
-# moves. With the incremental router running, though, the repair drops the
-# wires of every net of a swapped cell (review row X23, r18's second round),
-# so those nets are checked below and routed again. The margins are those of
-# the sign-off limits, since the wires are final. The incremental router
-# must be running before any cell changes, since the database reports each
-# change to it.
-global_route -start_incremental
+# moves and every wire stays valid; each swap is checked for that below.
+# The swaps are made before the incremental router starts: with it running,
+# the repair dropped the wires of every net of a swapped cell (review row
+# X23, r18's second round). The margins are those of the sign-off limits,
+# since the wires are final.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
 set swapped 0
 foreach inst [$block getInsts] {
@@ -267,9 +265,10 @@ for {set round 0} {$round < 3 && $hold_slack < 0} {incr round} {
   }
 }
 # Keep the swaps if they meet timing and every net kept its wires
-# The repair drops the wires of the nets of each cell that it swaps (review
-# row X23), so those nets are routed again, with no other change, and the
-# next round judges them.
+# Every swap must keep its cell's routing shapes, so that its wires stay
+# valid. Should a net still have lost its wires (review row X23), it is
+# routed again, with no other change, and the next round judges it.
+check_swap_shapes $block $before
 set route_only 0
 if {$hold_slack >= 0 && $setup_slack >= 0 && !$slew_misses} {
   set unwired [unwired_nets $block]
@@ -301,6 +300,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list $master {*}[$inst getLocation]]
   }
 }
+# The incremental router must be running before any cell changes here,
+# since the database reports each change to it. The swaps above are made
+# before it starts, so that it keeps their nets' wires.
+global_route -start_incremental
 remove_fillers
 
 # Repair, keeping away from nets without a whole global route

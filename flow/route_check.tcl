@@ -107,3 +107,54 @@ proc check_wired_nets {block where} {
     error "[llength $names] signal nets have no wire in $where, among them [lrange $names 0 9]"
   }
 }
+
+# The routing shapes of a master: its pins' and its obstructions' boxes on
+# routing and cut layers, sorted. A threshold swap keeps a cell's wires only
+# if its new master has the same shapes; the flavours differ only in their
+# implant layers.
+proc master_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+          lappend shapes [list [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+# Stop on a swap whose new master has other routing shapes
+# before maps each instance name to its master's name (and place) before
+# the swaps; a swap is an instance whose master changed name.
+proc check_swap_shapes {block before} {
+  set db [ord::get_db]
+  set checked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set old [lindex [dict get $before $name] 0]
+    set master [$inst getMaster]
+    if {$old eq [$master getName]} {
+      continue
+    }
+    set previous [$db findMaster $old]
+    if {[master_shapes $previous] ne [master_shapes $master]} {
+      error "swap of $name from $old to [$master getName] changes its routing shapes"
+    }
+    incr checked
+  }
+  puts "route: $checked swapped cells keep their routing shapes"
+  return $checked
+}

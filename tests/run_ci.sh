@@ -28,6 +28,7 @@ check bench make bench
 check xcheck make xcheck
 check latency tests/run_latency.sh rtl
 check eco-rounds tests/eco_rounds_test.sh
+check swap-shapes tests/swap_shapes_test.sh
 check flow make -j4 FLOW=build/ci PLACE_QUICK=1 ci-flow
 check early make FLOW=build/ci early
 
