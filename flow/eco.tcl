@@ -27,6 +27,9 @@ if {$eco_round == 1} {
   set eco_spef $build/6_eco_[expr {$eco_round - 1}].spef
 }
 set eco_out $build/6_eco.odb
+# ECO_PLAN=1 runs the session that plans the round's setup swaps (below)
+set eco_plan [expr {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN)}]
+set swap_file $build/eco_swaps_$eco_round.txt
 open_checkpoint $eco_in
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -64,6 +67,11 @@ set hold_slack [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
 puts [format "eco: round %d, worst setup %.1f ps, worst hold %.1f ps, %d slew misses" $eco_round \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses]
+if {$eco_plan && $setup_slack >= 0} {
+  close [open $swap_file w]
+  puts "eco: plan: setup met, no threshold swaps"
+  exit
+}
 if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_misses} {
   puts "eco: nothing to repair"
   check_wired_nets $block "the round's input"
@@ -96,11 +104,64 @@ foreach inst [$block getInsts] {
 # Repair setup by threshold swaps
 # Swaps between flavours keep each cell's footprint and pins, so no cell
 # moves and every wire stays valid; each swap is checked for that below.
-# The swaps are made before the incremental router starts: with it running,
-# the repair dropped the wires of every net of a swapped cell (review row
-# X23, r18's second round). The margins are those of the sign-off limits,
-# since the wires are final.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+# repair_timing picks the swaps, but it needs the incremental global router,
+# and with that running it drops the wires of the nets of every cell that
+# was swapped (review row X23: r18's second round, 2,789 nets without wires
+# for 870 changed in r19's first round); without it, it crashes in the
+# router's callback. replace_cell with the router stopped keeps the wires.
+# So a session of its own (ECO_PLAN=1, run by flow/eco_rounds.sh ahead of
+# the round) lets repair_timing pick the swaps and writes them to a file,
+# and the round makes them by replace_cell before its router starts. The
+# margins are those of the sign-off limits, since the wires are final.
+if {$eco_plan} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+  set channel [open $swap_file.tmp w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      set old [lindex [dict get $before $name] 0]
+      set master [[$inst getMaster] getName]
+      if {$old ne $master} {
+        puts $channel [list $name $old $master]
+      }
+    }
+  }
+  close $channel
+  file rename -force $swap_file.tmp $swap_file
+  puts [format "eco: plan: worst setup %.1f ps after the swaps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  exit
+}
+if {![file exists $swap_file]} {
+  error "eco: $swap_file is missing; flow/eco_rounds.sh plans the swaps ahead of the round"
+}
+set channel [open $swap_file]
+set planned [split [string trim [read $channel]] "\n"]
+close $channel
+foreach line $planned {
+  if {[llength $line] != 3} {
+    error "eco: $swap_file has an unreadable line: $line"
+  }
+  lassign $line name old master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    error "eco: $swap_file swaps $name from $old, which the round's input does not have"
+  }
+  set target [lindex [get_lib_cells */$master] 0]
+  if {$target eq ""} {
+    error "eco: $swap_file names $master, which no library has"
+  }
+  # Database names escape their brackets, so each is its own pattern
+  set cells [get_cells $name]
+  if {[llength $cells] != 1 || [sta::sta_to_db_inst [lindex $cells 0]] ne $inst} {
+    error "eco: $name names no single cell"
+  }
+  replace_cell [lindex $cells 0] $target
+}
+puts "eco: [llength $planned] threshold swaps of the plan made"
+if {[unwired_nets $block] ne {}} {
+  error "eco: the planned swaps left nets without wires"
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

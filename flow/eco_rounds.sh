@@ -21,7 +21,7 @@ logs=$FLOW/logs
 rounds=4
 attempts=3
 mkdir -p "$logs"
-rm -f "$FLOW/6_eco.odb" "$FLOW"/6_eco_[0-9].odb "$FLOW"/eco_drop_[0-9].txt
+rm -f "$FLOW/6_eco.odb" "$FLOW"/6_eco_[0-9].odb "$FLOW"/eco_drop_[0-9].txt "$FLOW"/eco_swaps_[0-9].txt
 
 for round in $(seq 1 $rounds); do
   if [ "$round" -eq 1 ]; then
@@ -37,6 +37,14 @@ for round in $(seq 1 $rounds); do
     log=$logs/6_eco_$round.log
   fi
   ECO_EXTRACT_DB=$db ECO_EXTRACT_SPEF=$spef $OPENROAD flow/eco_extract.tcl 2>&1 | tee "$extract_log"
+  # The round's setup swaps are picked in a session of their own, since
+  # the repair that picks them drops their nets' wires (review row X23)
+  rm -f "$FLOW/eco_swaps_$round.txt"
+  ECO_ROUND=$round ECO_PLAN=1 $OPENROAD flow/eco.tcl 2>&1 | tee "${log%.log}_plan.log"
+  if [ ! -f "$FLOW/eco_swaps_$round.txt" ]; then
+    echo "eco: round $round wrote no swap plan" >&2
+    exit 1
+  fi
   for attempt in $(seq 1 $attempts); do
     attempt_log=$log
     if [ "$attempt" -gt 1 ]; then

@@ -20,6 +20,13 @@ case "$script" in
     echo "extract $ECO_EXTRACT_DB"
     exit 0 ;;
   flow/eco.tcl)
+    if [ "${ECO_PLAN:-0}" = 1 ]; then
+      echo "eco.tcl round $ECO_ROUND plan"
+      if ! grep -qx noplan "$FLOW/outcomes"; then
+        touch "$FLOW/eco_swaps_$ECO_ROUND.txt"
+      fi
+      exit 0
+    fi
     outcome=$(head -n 1 "$FLOW/outcomes")
     sed -i 1d "$FLOW/outcomes"
     echo "eco.tcl round $ECO_ROUND outcome $outcome"
@@ -85,6 +92,8 @@ case_run nothing "nothing" 1 "round 1 wrote no database"
 case_run rounds "routed routed routed routed" 1 "no round met timing"
 # A fourth round follows three routed rounds
 case_run fourth "routed routed routed met" 0 "eco.tcl round 4 outcome met"
+# A plan session that writes no swap plan stops the stage before the round
+case_run noplan "noplan" 1 "round 1 wrote no swap plan"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
