@@ -471,8 +471,28 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
        nets and routed them (clean in the second attempt, X21), a third
        round kept that database, and ``signoff`` passed routing, LVS,
        parasitics, slack, electrical, clocks and corners on it (setup
-       +0.71 ps, hold +1.36 ps; the other checks not run).
-     - ``runs/r18_clean_checkout.rst``; open until a clean-checkout run
+       +0.71 ps, hold +1.36 ps; the other checks not run). Run r19 showed
+       the same loss in a first round: 870 nets to route and 2,789
+       without wires, the rest being the nets of its 865 swapped cells.
+       A probe on r19's routed database: ``replace_cell`` kept the wires
+       with the incremental router running or stopped, while
+       ``repair_timing`` dropped them with it running (234 nets after
+       three swaps and one repair pass) and crashed in the router's
+       callback with it stopped. Second mend: a session of its own
+       (``ECO_PLAN=1``, run by ``flow/eco_rounds.sh`` ahead of each round)
+       lets ``repair_timing`` pick the setup swaps and writes them to a
+       file, and the round makes them by ``replace_cell`` before its
+       incremental router starts; every swap must keep its cell's routing
+       shapes (``check_swap_shapes``; the kit's flavours differ only in
+       their implant layers), and the round stops if the swaps leave a
+       net without a wire. The driver stops on a missing plan
+       (``tests/eco_rounds_test.sh``, a ninth case).
+       ``tests/swap_shapes_test.tcl`` swaps every cell of the kit to
+       each other flavour and fails on two planted swaps to cells with
+       other shapes. The route of the unwired nets alone stays, for a net
+       that loses its wires all the same.
+     - ``runs/r18_clean_checkout.rst``, ``runs/r19_clean_checkout.rst``;
+       open until a clean-checkout run
        passes
 
 End of PPDU

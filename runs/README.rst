@@ -220,6 +220,17 @@ beside this table.
      - 91,064 (synthesis)
      - 13,192 (global route)
      - not counted (212 printed at global route, 251 and 216 delays in the first round)
+   * - r19
+     - clean clone of c3a99c1 (r18's flow with X23's first mend), ``make signoff`` from an empty ``build/``
+     - ECO round 1, in its route; stopped when it could not end within the working period (every stage 1.4 to 1.9 times r18's time)
+     - -37.9 (extracted, before the ECO)
+     - -658 (extracted, before the ECO)
+     - -21.3 (extracted, before the ECO)
+     - 0
+     - 0 router after the detailed route
+     - 91,064 (synthesis)
+     - not read
+     - not counted (212 printed at global route, 215 delays in the first round)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

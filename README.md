@@ -23,21 +23,15 @@ and record had nothing to judge). `runs/signoff.csv` is that run's record
 (`runs/r14_clean_checkout.rst`). Release 1.2 has the function of release
 1.1; it makes the rebuild from a clean checkout dependable (below).
 
-Main carries release 1.2.1's RTL, which mends two faults of release 1.2 at
-the ports (review rows X19 and X20), with its bench and documents. Its
-layout is not signed off. Three clean-checkout runs of `make signoff` on
-that RTL ended in the ECO stage: r15 was stopped there when its session
-had to land (`runs/r15_clean_checkout.rst`), r16 stopped there on a
-router error, a scan input left without an access point (review row X21,
-`runs/r16_clean_checkout.rst`), and r17 routed its first round clean in
-the third attempt of X21's retry but left 38 slew misses on one net that
-its second round could not repair (review row X22,
-`runs/r17_clean_checkout.rst`). r18, with X22's mends, ran whole and
-ended in SIGNOFF FAIL: its ECO's last round met timing by one threshold
-swap, which dropped the wires of that cell's three nets, and sign-off
-found them open (review row X23, `runs/r18_clean_checkout.rst`). Main
-now carries X23's mend, which no layout run has yet used. The figures
-below are release 1.2's.
+Release 1.2 has two faults at the ports, which main's RTL mends (review
+rows X19 and X20; Release 1.2.1 below): a START whose write handshake
+falls in the two AXI cycles before the AXI domain enters reset starts a
+PPDU that never ends, and a flush word can take `dec_err` though none of
+its LLRs came from a lost symbol. **Main's RTL is not signed off.** The
+last finished layout is run r14 of commit 80ea328 (release 1.2), which has
+both faults, and every figure below is r14's. No clean-checkout run on
+main's RTL (runs r15 to r19, in `runs/README.rst`) has yet reached SIGNOFF
+PASS.
 
 ## Targets and results
 
@@ -76,7 +70,7 @@ the tree and the ECO stage.
 ## Release 1.2.1
 
 Release 1.2.1 mends two faults of release 1.2 at the ports, in one layout
-built again from the RTL. It has 1.2's ports, registers and flow.
+built again from the RTL. It has 1.2's ports and registers.
 
 - A START whose write handshake fell in the two AXI cycles between the fall
   of `axi_aresetn` and the AXI domain's entry into reset started a PPDU that
@@ -95,54 +89,32 @@ built again from the RTL. It has 1.2's ports, registers and flow.
   detected, at which the last turn ends, the words after an abort, the
   release of a copy that no RU reads, and the effect of an eighth loss.
 
-Release 1.2.1 is not tagged. Its RTL, bench and documents are on main from
-commit 1bc4d36 on. Run r15, `make signoff RECORD=1` in a fresh clone of
-1bc4d36, placed, built the tree, routed with no violation and was stopped
-in the route of its ECO's first round, before the final stage and the
-sign-off run, when the session had to land its work. Run r16, the same
-command in a fresh clone of 1c0eb42 (the same RTL, constraints and flow),
-repeated r15 up to the tree and routed with no violation in 103 minutes;
-its ECO repaired setup from -53.5 to +3.1 ps and hold with 256 buffers and
-232 delays, and the route of its 907 nets stopped at its third iteration
-on DRT-1231 (the scan input of `u_writer_g0.gen_lane[3].lane_value[31]`
-without an access point), so the stage wrote no database (review row
-X21). The ECO stage now runs such a round again in a fresh session with
-that net dropped as well (X21). Run r17, the same command in a fresh clone
-of ba74718, which adds that retry, repeated r16 up to the ECO (the
-detailed route in 82 minutes against r16's 103). Its first round lost
-r16's pin, then in a second attempt the D input of
-`u_finisher.lane_upper[21]`, and routed clean in the third, 2 hours 41
-minutes after the route. Its second round read setup -2.9 ps, hold +4.0
-ps and 38 slew misses, up to 351.2 ps against 320 ps, at the loads of one
-net whose `BUFx10` driver stands 70 to 73 um from its 57 loads. That
-slew is the wire's, and the ECO's only slew mend, a threshold swap of the
-driver, cannot shorten it (review row X22), so r17 was stopped in that
-round. The release needs a `make signoff` from a clean checkout that
-ends in SIGNOFF PASS, and `signoff run signoff/rudp.toml --release` at the
-release commit, run alone.
+Against release 1.2 the flow changes only in its ECO and global route,
+for faults that the runs on 1.2.1's RTL met (review rows X21 to X23):
 
-Run r18, the same command in a fresh clone of b76478f, which adds two
-slew mends (review row X22: the global route repairs slew with a 15%
-margin, and an ECO round buffers a net that its swaps leave over the
-limit), ran from RTL to the `signoff` run in 4 hours 12 minutes. Its
-first ECO round buffered two nets of 80 and 87 loads that still missed
-slew on the extraction, lost one pin's access point (X21) and routed 879
-nets clean in its second attempt; its second round met timing by one
-threshold swap and wrote the final database. That swap, made by
-`repair_timing` with the incremental global router running, dropped the
-wires of the cell's three nets, and `signoff` failed routing, LVS and
-parasitics on those three open nets; every other check passed (review
-row X23). The ECO now routes the nets that a round's swaps leave without
-wires and judges them in a further round, and every routed round, the
-kept round and the final stage stop on a signal net without a wire.
-That mend is on main and needs its own clean-checkout run. A trial of
-it on r18's second round, outside the flow, found the three nets and
-routed them, and its router lost a pin's access point (X21) on a net
-that no change had touched; its second attempt routed clean, a third
-round kept it, and seven of `signoff`'s checks (routing, LVS,
-parasitics, slack, electrical, clocks, corners) passed on that scratch
-database with setup +0.71 ps and hold +1.36 ps, which is not a sign-off
-(`runs/r18_clean_checkout.rst`).
+- A round whose router loses a pin's access point (DRT-1231) runs again in
+  a fresh session with that pin's net dropped as well, up to three
+  attempts (X21).
+- The global route repairs slew with a 15% margin, and an ECO round
+  buffers a net that its threshold swaps leave over the slew limit (X22).
+- The ECO's setup swaps are picked by `repair_timing` in a session of
+  their own and made by `replace_cell` before the round's incremental
+  global router starts, so that they keep their nets' wires; each swap
+  must keep its cell's routing shapes. A round that still leaves a signal
+  net without a wire routes it, and every routed round, the kept round and
+  the final stage stop on such a net (X23).
+
+Release 1.2.1 is not tagged and has no signed-off layout. Its RTL, bench
+and documents are on main from commit 1bc4d36 on. Where and why each run
+on that RTL stopped is in its run record and in the run table
+(`runs/README.rst`): the last, r19 of commit c3a99c1, was stopped in its
+ECO because at its machine's pace it could not end within a working
+period. The ECO's second X23 mend has run only in a trial outside the
+flow, on r19's routed database (`runs/r19_clean_checkout.rst`): its
+swaps kept their wires (929 nets to route, 929 without a wire), and its
+first route attempt lost a pin's access point (X21). Every ECO that a layout of this
+project used is the flow's own stage: no ECO script or metal patch lies
+outside the flow.
 
 On 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
 design,bench,coverage,mutants`), with 91,064 cells in the synthesis report
@@ -291,36 +263,29 @@ Closed:
 
 
 Open:
-- Release 1.2.1 (review rows X19 and X20) has no signed-off layout. r15
-  was stopped in its ECO (`runs/r15_clean_checkout.rst`); r16's ECO route
-  stopped on a scan input without an access point (review row X21,
-  `runs/r16_clean_checkout.rst`), which the padding of X14 did not
-  prevent. X21's mend (the round runs again in a fresh session with the
-  pin's net dropped as well, `flow/eco_rounds.sh`) ran in r17 and routed
-  the first round clean in its third attempt, after two different pins
-  had lost their access points; each attempt costs about 52 minutes and
-  the number of such pins is not bounded (`runs/r17_clean_checkout.rst`).
-  r17's second round left 38 slew misses on `net9995` that the ECO could
-  not mend (review row X22); r18 ran with X22's two mends and met the
-  slew limit, but its last ECO round wrote three nets without wires, so
-  it failed sign-off (review row X23, mended on main, not yet run in a
-  layout). r18 lost one pin's access point (X21) and paid 49 minutes for
-  it. The first ECO rounds of r15, r16 and r17 read
-  setup of about -55 ps on the window's select paths (r14: -15.8) and
-  left about 200 hold endpoints to the delays of X17 (r14: 65). The
+- Release 1.2.1 (review rows X19 and X20) has no signed-off layout. The
   integration guide's pin, supply and clock figures are still those of run
   r11; its pins and supply straps were read again on r15's grid database
   and are unchanged, but its clock figures need a final database.
-- A clean-checkout `make signoff` of release 1.2.1 takes most of a
-  working period: r18 took 4 hours 12 minutes to the end of its `signoff`
-  run (detailed route ended at 1 hour 47 minutes, the ECO's first round
-  1 hour 46 minutes with one retry). r17, with
-  nothing beside it, ended its detailed route 2 hours 37 minutes after
-  the start (the route 82 minutes; r16's 103 for the same iterations), and
-  each attempt of its first ECO round took 52 minutes, of which two
-  router iterations over the whole die took 36 (r14's whole ECO route took
-  51 minutes for six). A run whose first round needs no retry would take
-  about 4 hours 40 minutes, and the release run 22 minutes after it.
+- The ECO's router lost a pin's access point (X21) in the first attempt
+  of every routed round from r16 on (the first rounds of r16, r17 and
+  r18, and the X23 trial on r18's second round), on pins that the round
+  did not touch; each loss costs a whole attempt, 45 to 57 minutes at
+  r18's pace, and how many a round can lose is not bounded. A round that
+  routes only its changed nets (the second X23 mend, trial on r19's
+  routed database) lost one too, at the same pin as r18's trial
+  (`u_writer_g0.gen_lane[1].lane_value[52]/SI`).
+- A clean-checkout `make signoff` takes most of a working period: r18
+  took 4 hours 12 minutes to the end of its `signoff` run, with one lost
+  pin. r19 ran every stage 1.4 to 1.9 times as long on its machine and
+  would have needed about 7 hours (estimate), so it was stopped.
+- The detailed route does not repeat between runs at a fixed thread
+  count: r18 and r19, from global routes with the same figures, differed
+  from the first iteration on (27,215 and 27,193 violations), and the
+  tree stage's last legalization mirrored 39,133 and 39,131 cells.
+- The first ECO rounds of r15 to r19 read setup of about -38 to -55 ps on
+  the window's select paths (r14: -15.8) and left about 200 hold
+  endpoints to the delays of X17 (r14: 65).
 - The `clk` registers after the tree spread over 130 ps at SS in r15 and
   r16 (r14: 67 ps): the flow's leaf balancing leaves nine registers in ten
   within 21 ps and a tail of one in twenty up to 76 ps later
@@ -430,11 +395,12 @@ result and can be a link to a cache folder.
 `make ci` runs the model test, the bench with coverage and mutants, the
 four-state check, the per-page latency check on the RTL, the test of the
 ECO stage's round driver with a stand-in for OpenROAD
-(`tests/eco_rounds_test.sh`), the flow through placement (global placement without timing
+(`tests/eco_rounds_test.sh`), the test of the ECO's swap shape check on
+every cell of the kit (`tests/swap_shapes_test.sh`), the flow through placement (global placement without timing
 feedback, in `build/ci`) with the floorplan and scan check and its three
 planted faults, and `signoff --early`, and ends with a line of passed and
 failed counts. The continuous integration run of `.ci/run` on commit
-ba74718, the first with the round driver's test, passed in 1,365 s.
+c3a99c1 passed in 943 s; the swap shape test came after it.
 `.ci/run` installs what it needs and runs
 `make ci`; from a fresh clone of commit e74cf7f (release 1.1) with an empty home folder it
 passed all six steps in 1,038 s. On commit 4b9789a, in a fresh clone with
