@@ -408,8 +408,12 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
        with X23's mend, routing three nets with no cell moved, lost the
        scan enable of ``u_writer_g3.gen_lane[1].lane_value[92]``, so the
        losses do not come from the ECO's placement
-       (``runs/r18_clean_checkout.rst``). Open: each attempt costs 45 to
-       57 minutes, and how many pins a round can lose is not bounded
+       (``runs/r18_clean_checkout.rst``). The trial of the second X23
+       mend on r19's routed database and the first round of run r20 lost
+       r18's pin again and routed clean in the next attempt; r20 ended in
+       SIGNOFF PASS (``runs/r20_clean_checkout.rst``). Open: each attempt
+       costs 40 to 57 minutes, how many pins a round can lose is not
+       bounded, and why this pin loses its access point was not traced
    * - X22
      - In r17 the ECO's second round found 38 slew misses, up to 351.2 ps
        against 320 ps, at the loads of ``net9995``, whose driver
@@ -492,8 +496,11 @@ Bench runs are those of ``tb/rudp_tb.sv``; their status is in the README.
        other shapes. The route of the unwired nets alone stays, for a net
        that loses its wires all the same.
      - ``runs/r18_clean_checkout.rst``, ``runs/r19_clean_checkout.rst``;
-       open until a clean-checkout run
-       passes
+       clean-checkout run r20 (``runs/r20_clean_checkout.rst``): the first
+       round's plan picked 152 swaps and the round made them, routed 913
+       nets and 133 more found without a wire (which step left them was
+       not traced), the second round had nothing to repair, and sign-off's
+       routing, LVS and parasitics checks passed in SIGNOFF PASS
 
 End of PPDU
 -----------

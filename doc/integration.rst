@@ -6,7 +6,7 @@ Batken-RUDP is a hard block of 483.408 x 243.810 um in ASAP7, one flat
 supply mesh up to M9. This guide is for you if you place it in the baseband.
 The ports, registers and the decoder word stream are specified in the
 Interface specification. The figures here come from the final database of
-run r11 and the views written from it.
+run r20 (release 1.2.1) and the views written from it.
 
 Pins
 ----
@@ -111,7 +111,7 @@ phase or frequency will fail.
 
 The insertion delay is the mean clock arrival at the block's registers,
 counted from the clock pin. The figures below were measured on the final
-database of run r11 with extracted parasitics, an ideal edge at the pin and
+database of run r20 with extracted parasitics, an ideal edge at the pin and
 no derate (``logs/views_SS.log`` and ``views_FF.log`` of ``make views``).
 The pages are clocked early on purpose, for their hold budget.
 
@@ -126,32 +126,32 @@ The pages are clocked early on purpose, for their hold budget.
      - Pages (ps)
    * - ``clk``
      - SS
-     - 570.6
-     - 535.1 to 610.1
-     - 75.0
-     - 453.7 to 505.8
+     - 530.1
+     - 492.3 to 616.3
+     - 124.0
+     - 399.3 to 478.4
    * - ``clk``
      - FF
-     - 362.2
-     - 340.2 to 389.6
-     - 49.4
-     - 292.3 to 313.5
+     - 342.2
+     - 319.5 to 393.5
+     - 74.0
+     - 264.2 to 306.2
    * - ``axi_aclk``
      - SS
-     - 594.4
-     - 579.2 to 609.1
-     - 29.9
+     - 579.8
+     - 572.5 to 594.2
+     - 21.7
      - \-
    * - ``axi_aclk``
      - FF
-     - 346.2
-     - 337.2 to 357.4
-     - 20.2
+     - 340.2
+     - 334.9 to 348.6
+     - 13.7
      - \-
 
 A real driver on the clock pin adds its own delay and slew. With the
 ``BUFx4_ASAP7_75t_R`` that the block's sign-off constraints put on each clock
-pin, the means at SS are 585.5 ps on ``clk`` and 603.2 ps on ``axi_aclk``
+pin, the means at SS are 543.6 ps on ``clk`` and 590.4 ps on ``axi_aclk``
 (the final stage's ``reports/final_clocks.txt``).
 
 Balance your tree to these figures: clock the registers that talk to the
@@ -215,8 +215,8 @@ side of an output needs no hold time past it.
 The hand-off constraints turn each budget into a delay from the ideal edge
 at the clock pin: an input delay of budget plus insertion, and an output
 delay of budget less insertion. At SS the segment inputs thus get an input
-delay of 330 + 570.6 = 900.6 ps, and the decoder outputs an output delay of
-375 - 570.6 = -195.6 ps. The budgets assume loads of 4 fF on the segment and
+delay of 330 + 530.1 = 860.1 ps, and the decoder outputs an output delay of
+375 - 530.1 = -155.1 ps. The budgets assume loads of 4 fF on the segment and
 decoder ports and 10 fF on the rest, with 25 ps of setup and 8 ps of hold
 uncertainty.
 

@@ -8,7 +8,7 @@ is not mirrored. The pages stand in four columns of two rows inside a core of
 479.088 x 239.490 um. This record gives their places in the final database
 and the reasons for them. The table below is written from the final
 database by ``flow/macro_record.tcl`` (``make macro-record``), and the
-figures are those of run r11, the same as run r08's. No page has moved since
+figures are those of run r20, the same as runs r08 and r11. No page has moved since
 run r06.
 
 .. include:: macro_table.rst

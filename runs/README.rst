@@ -231,6 +231,17 @@ beside this table.
      - 91,064 (synthesis)
      - not read
      - not counted (212 printed at global route, 215 delays in the first round)
+   * - r20
+     - clean clone of 998cbe0 (1bc4d36's RTL, 2d7ff6a's flow with both X23 mends), ``make signoff`` from an empty ``build/``
+     - SIGNOFF PASS, 10 of 10 project checks passed; release 1.2.1 (the ECO's first round routed clean in its second attempt, X21)
+     - +2.29 (extracted; -33.4 before the ECO)
+     - 0
+     - +2.1 (extracted; -23.0 before the ECO)
+     - 0
+     - 0 router, DRC clean on the windows drawn
+     - 101,815 placed
+     - 12,768
+     - 7,573 final (7.4% of cells; 7,040 printed at the tree)
 
 From r06 on, the figures come from the whole ``signoff`` run on the routed
 database, with propagated clocks and extracted parasitics.

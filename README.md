@@ -8,62 +8,52 @@ shortening, puncturing and repetition resolved and codewords of up to four
 RUs interleaved by tag. It is one flat block, `rudp`, in ASAP7 at 1.2 GHz,
 configured over AXI4-Lite.
 
-![Routed design](runs/r14_route.png)
+![Routed design](runs/r20_route.png)
 
-The picture is the final database of run r14 (pages in blue, flops yellow,
+The picture is the final database of run r20 (pages in blue, flops yellow,
 logic green, buffers orange, clock gates magenta, pins red on the south and
 west edges).
 
-The design is **signed off on run r14** (release 1.2): `make signoff
-RECORD=1`, run as one command in a fresh clone of commit 80ea328 with an
-empty `build/`, rebuilt the layout from RTL to GDS in 4 hours 8 minutes,
+The design is **signed off on run r20** (release 1.2.1): `make signoff
+RECORD=1`, run as one command in a fresh clone of commit 998cbe0 with an
+empty `build/`, rebuilt the layout from RTL to GDS in 4 hours 32 minutes,
 passed all ten of the project's own checks and ended in SIGNOFF PASS for
 `rudp` (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults
 and record had nothing to judge). `runs/signoff.csv` is that run's record
-(`runs/r14_clean_checkout.rst`). Release 1.2 has the function of release
-1.1; it makes the rebuild from a clean checkout dependable (below).
-
-Release 1.2 has two faults at the ports, which main's RTL mends (review
-rows X19 and X20; Release 1.2.1 below): a START whose write handshake
-falls in the two AXI cycles before the AXI domain enters reset starts a
-PPDU that never ends, and a flush word can take `dec_err` though none of
-its LLRs came from a lost symbol. **Main's RTL is not signed off.** The
-last finished layout is run r14 of commit 80ea328 (release 1.2), which has
-both faults, and every figure below is r14's. No clean-checkout run on
-main's RTL (runs r15 to r19, in `runs/README.rst`) has yet reached SIGNOFF
-PASS.
+(`runs/r20_clean_checkout.rst`). Release 1.2.1 has the ports, registers
+and function of release 1.2 with two faults of 1.2 mended (below).
 
 ## Targets and results
 
-All figures are from run r14 (commit 80ea328): `make signoff RECORD=1` from
+All figures are from run r20 (commit 998cbe0): `make signoff RECORD=1` from
 a clean checkout and the whole `signoff` run on its final database, unless
 another source is named. Timing, power and IR drop rest on the pages'
 typical-only view and are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| core clock, SS, setup | 833 ps, no violation | +0.55 ps worst (`u_window.place_select[31]` to `u_window.window[693]`) | `signoff` slack |
-| hold, FF / TT / SS, both modes | no violation | func +1.5 / +4.5 / +4.8 ps; shift +3.5 / +7.6 / +6.8 ps | `signoff` slack |
-| setup, shift mode, SS | no violation | +2.18 ns (`scan_en` to a scan enable pin) | `signoff` slack |
+| core clock, SS, setup | 833 ps, no violation | +2.29 ps worst (`u_window.place_select[23]` to `u_window.window[439]`) | `signoff` slack |
+| hold, FF / TT / SS, both modes | no violation | func +2.1 / +6.3 / +4.7 ps; shift +2.1 / +6.3 / +4.7 ps | `signoff` slack |
+| setup, shift mode, SS | no violation | +2.88 ns (`scan_en` to a scan enable pin) | `signoff` slack |
 | full-band symbol drain (`symbol_cycles`) | at most 2,000 cycles | 1,984 | bench run `workload` |
 | read issue to decoder port, every page | at most 6 cycles | 5 on all sixteen pages, RTL and final netlist | `make latency` in `make signoff` |
-| cell count | 100,000 ceiling | 92,852 after synthesis as `signoff` counts them (92,868 in the synthesis report); 104,753 placed with hold buffers, without fill and taps | `signoff` size, `make hold-count` |
+| cell count | 100,000 ceiling | 91,048 after synthesis as `signoff` counts them (91,064 in the synthesis report); 101,815 placed with hold buffers, without fill and taps | `signoff` size, placement |
 | outline | frozen die, at most 117,860 um2 | 483.408 x 243.810 um (117,860 um2) | `signoff` goals, layout check |
-| starting utilization | 48% | 48.37% in the frozen core | layout check, floorplan report |
-| SLVT share of cells | at most 32% | 6.7% of the placed cells | layout check |
+| starting utilization | 48% | 48.18% in the frozen core (50.48% placed at the end) | layout check, floorplan report |
+| SLVT share of cells | at most 32% | 7.0% of the placed cells | layout check |
 | pins | south and west only, in bus order | south 768 on M5, west 145 on M4, order as planned | layout check |
-| scan | chains of at most 1,000 flops, one clock each, no synchronizer at an end | 16 chains of 12,302 flops, longest 787; flush passes on the final netlist | `make scan-sim`, layout check |
-| clock pin slew at TT | at most 60 ps | 57.99 ps (`u_xbar.config_llrs[5]`) | `signoff` clocks |
-| port registers at the mean arrival | within 5% of the period | 31.3 ps of 41.7 (`clk`), 30.2 of 83.3 (`axi_aclk`), at SS | `signoff` clocks |
-| signal slew and capacitance | Liberty limits | met; worst slew 304.9 ps at SS against 320 ps | `signoff` electrical |
-| signal layers | M2 to M7 | met, 820,541 um of wire, no open, short or rule violation | `signoff` routing |
-| static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.93% | `signoff` ir |
-| power | reported | 216.4 mW at TT on the workload (estimate) | `signoff` power |
+| scan | chains of at most 1,000 flops, one clock each, no synchronizer at an end | 16 chains of 12,078 flops, longest 787; flush passes on the final netlist | `make scan-sim`, layout check |
+| clock pin slew at TT | at most 60 ps | 54.60 ps (`u_finisher.g_store[3].llr[8]`) | `signoff` clocks |
+| port registers at the mean arrival | within 5% of the period | 39.6 ps of 41.7 (`clk`), 14.3 of 83.3 (`axi_aclk`), at SS | `signoff` clocks |
+| signal slew and capacitance | Liberty limits | met; worst slew 306.9 ps at SS against 320 ps | `signoff` electrical |
+| signal layers | M2 to M7 | met, 814,044 um of wire, no open, short or rule violation | `signoff` routing |
+| static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.64% | `signoff` ir |
+| power | reported | 216.5 mW at TT on the workload (estimate) | `signoff` power |
 | DRC, LVS, antennas | clean | DRC clean on the 245 windows drawn, LVS clean; the kit has no antenna rules | `signoff` drc, lvs |
 | equivalence, gate-level bench | clean | both pass (scan held off) | `signoff` equiv, gatesim |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.17% lines, 98.47% branches; 30 of 30 and 19 of 20 (the same survivor as 1.1) | `signoff` coverage, mutants |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.16% lines, 98.70% branches; 30 of 30 and 19 of 20 (the same survivor as 1.2) | `signoff` coverage, mutants |
 
-The run record `runs/r14_clean_checkout.rst` gives the stages, the ECO
+The run record `runs/r20_clean_checkout.rst` gives the stages, the ECO
 rounds and the sign-off lines; `runs/r08_closure.rst` gives the design of
 the tree and the ECO stage.
 
@@ -104,21 +94,14 @@ for faults that the runs on 1.2.1's RTL met (review rows X21 to X23):
   net without a wire routes it, and every routed round, the kept round and
   the final stage stop on such a net (X23).
 
-Release 1.2.1 is not tagged and has no signed-off layout. Its RTL, bench
-and documents are on main from commit 1bc4d36 on. Where and why each run
-on that RTL stopped is in its run record and in the run table
-(`runs/README.rst`): the last, r19 of commit c3a99c1, was stopped in its
-ECO because at its machine's pace it could not end within a working
-period. The ECO's second X23 mend has run only in a trial outside the
-flow, on r19's routed database (`runs/r19_clean_checkout.rst`): its
-swaps kept their wires (929 nets to route, 929 without a wire), and its
-first route attempt lost a pin's access point (X21). Every ECO that a layout of this
-project used is the flow's own stage: no ECO script or metal patch lies
-outside the flow.
-
-On 1bc4d36's RTL the bench, coverage and mutants passed (`signoff run --only
-design,bench,coverage,mutants`), with 91,064 cells in the synthesis report
-and a starting utilization of 48.18% in the frozen core.
+Release 1.2.1 is tagged `v1.2.1` on the commit that adds run r20's record,
+`runs/signoff.csv` and these documents to commit 998cbe0, whose RTL,
+constraints and flow built r20 (RTL and constraints of 1bc4d36, flow of
+2d7ff6a). The Integration guide's clock figures and the port delays
+derived from them are r20's. Runs r15 to r19 on the same RTL stopped
+before a sign-off or failed it; each has its record in `runs/`. Every ECO
+that a layout of this project used is the flow's own stage: no ECO script
+or metal patch lies outside the flow.
 
 ## Release 1.2
 
@@ -238,6 +221,13 @@ Closed:
 - The rebuild of release 1.2 from a clean checkout, run r14: `make
   signoff` from an empty `build/` ended in SIGNOFF PASS with every project
   check passing (`runs/r14_clean_checkout.rst`).
+- The rebuild of release 1.2.1 from a clean checkout, run r20: `make
+  signoff` from an empty `build/` ended in SIGNOFF PASS with every project
+  check passing (`runs/r20_clean_checkout.rst`).
+- The ECO's threshold swaps keep their nets' wires (review row X23): in
+  r20 they are picked in a plan session and made before the round's
+  router starts, a round routes every signal net that it finds without a
+  wire, and sign-off's routing, LVS and parasitics checks passed.
 - Repeatable synthesis: `flow/synth.tcl` sorts the design after
   `splitnets`, which added its wires in the order of their memory
   addresses. Four syntheses at four checkout paths, r13's clean and
@@ -263,44 +253,37 @@ Closed:
 
 
 Open:
-- Release 1.2.1 (review rows X19 and X20) has no signed-off layout. The
-  integration guide's pin, supply and clock figures are still those of run
-  r11; its pins and supply straps were read again on r15's grid database
-  and are unchanged, but its clock figures need a final database.
-- The ECO's router lost a pin's access point (X21) in the first attempt
-  of every routed round from r16 on (the first rounds of r16, r17 and
-  r18, and the X23 trial on r18's second round), on pins that the round
-  did not touch; each loss costs a whole attempt, 45 to 57 minutes at
-  r18's pace, and how many a round can lose is not bounded. A round that
-  routes only its changed nets (the second X23 mend, trial on r19's
-  routed database) lost one too, at the same pin as r18's trial
-  (`u_writer_g0.gen_lane[1].lane_value[52]/SI`).
-- A clean-checkout `make signoff` takes most of a working period: r18
-  took 4 hours 12 minutes to the end of its `signoff` run, with one lost
-  pin. r19 ran every stage 1.4 to 1.9 times as long on its machine and
-  would have needed about 7 hours (estimate), so it was stopped.
-- The detailed route does not repeat between runs at a fixed thread
-  count: r18 and r19, from global routes with the same figures, differed
-  from the first iteration on (27,215 and 27,193 violations), and the
-  tree stage's last legalization mirrored 39,133 and 39,131 cells.
-- The first ECO rounds of r15 to r19 read setup of about -38 to -55 ps on
-  the window's select paths (r14: -15.8) and left about 200 hold
-  endpoints to the delays of X17 (r14: 65).
-- The `clk` registers after the tree spread over 130 ps at SS in r15 and
-  r16 (r14: 67 ps): the flow's leaf balancing leaves nine registers in ten
-  within 21 ps and a tail of one in twenty up to 76 ps later
-  (`runs/r16_clean_checkout.rst`).
-- Placement and the tree stage do not repeat byte for byte in every run:
-  the placement's `optimize_mirroring` turned one NAND2 of 104,452 cells
-  the other way in r14 than in r13 (the same netlist and reports), and the
-  tree stage was not compared between two checkouts after the balance
-  buffers were held (review row X18).
-- Closure has little margin: r14 passed setup at SS by 0.55 ps, hold at FF
-  by 1.5 ps and clock pin slew at TT by 2 ps (57.99 of 60). The buffers
-  beside far registers (X16) made those registers up to 32 ps later than
-  the latest register before them.
+- The ECO's router loses a pin's access point (X21) in the first attempt
+  of its first routed round: r16, r17, r18 and r20, and the trials on
+  r18's second round and r19's routed database. r18, r20 and the r19
+  trial lost the same pin, the scan input of
+  `u_writer_g0.gen_lane[1].lane_value[52]`, which no round touched. The
+  retry routes it in the next attempt, but each lost attempt costs 40 to
+  57 minutes (49 in r20), how many a round can lose is not bounded, and
+  why that pin loses its access point was not traced.
+- In r20's first ECO round 133 signal nets had no wire beyond the 912
+  that the round dropped; the round routed them, and which step left them
+  was not traced.
+- A clean-checkout `make signoff` takes most of a working period: r20
+  took 4 hours 32 minutes, r18 4 hours 12, both with one lost pin; r19's
+  machine ran every stage 1.4 to 1.9 times as long.
+- The flow does not repeat byte for byte between runs at a fixed thread
+  count from the tree stage on: the tree's last legalization mirrored
+  39,133, 39,131 and 39,130 cells in r18, r19 and r20, global route ended
+  at -33.5 ps in r18 and r19 and at -29.2 ps in r20, and the detailed
+  route differed from its first iteration on. The placement's
+  `optimize_mirroring` also turned one cell the other way in r14 than in
+  r13.
+- Closure has little margin: r20 passed setup at SS by 2.29 ps, hold at FF
+  by 2.1 ps, and the latest `clk` port register at SS is 39.6 ps after the
+  mean against 41.7 allowed. The `clk` registers spread over 124 ps at SS
+  (r14: 75 ps): the buffers beside far registers (X16) make them later,
+  and the flow's leaf balancing leaves a tail of one register in twenty
+  up to 76 ps after the rest (`runs/r16_clean_checkout.rst`).
+- The first ECO rounds of r15 to r20 read setup of -33 to -56 ps on the
+  window's select paths (r14: -15.8) before their swaps.
 - The ECO's hold repair reports its margin met while endpoints that missed
-  it have no new cell on their paths (65 in r14); the flow delays them
+  it have no new cell on their paths (145 in r20's first round, 65 in r14); the flow delays them
   itself (X17). Why the repair leaves them was not traced.
 - `dec_ready` into the address generators and the window's select
   registers decide setup at SS, with the capture clocks 87 to 90 ps
@@ -309,12 +292,10 @@ Open:
   67% of the period. The flow balances gated groups and leaves by delay
   buffers on placement estimates; a tree designed around the clock gates,
   with the lane gates cloned near their enable logic, is not built.
-- Hold buffers are 9,330 of r11's 105,535 cells (8.8%; r08 7.5%), counted
-  in the database by `make hold-count`, not the few percent aimed at. The
-  count that `repair_timing` prints is lower than the database's (the
-  ECO of r14 printed 9 and placed 236). r14's final database holds 9,900
-  of 104,753 (9.5%); r13's tree inserted 1,063 more than r11's, which goes
-  with the hold of `scan_en` that the flow now repairs.
+- Hold buffers are 7,573 of r20's 101,815 placed cells (7.4%; r14 9.5%,
+  r08 7.5%), counted in the database by `make hold-count`, not the few
+  percent aimed at. The count that `repair_timing` prints is lower than
+  the database's (the ECO of r14 printed 9 and placed 236).
 - Repetition longer than 96 LLRs per codeword is refused (review row X2).
   The LDPC encoding process repeats up to 1,916 bits per codeword (the
   Interface specification's table, from `model/repetition_bound.py`). The
@@ -337,8 +318,13 @@ Open:
   naming the field that differs.
 - DRC runs on the 245 of 1,225 windows that the command draws. A second
   draw (`--seed 1`) on r08's final database passed too; which windows the
-  two draws share was not found. No second draw was made on r11, r13 or
-  r14.
+  two draws share was not found. No second draw was made on r11, r13, r14
+  or r20.
+- The Interface specification, "Decoder stream", End of PPDU, bounds the
+  end of the last turn after padding at three cycles while `dec_ready` is
+  high. That holds for the delivered 144-slot window; with the largest
+  window that the plan allows (192 slots) the turn can end four cycles
+  later. The sentence is not yet corrected.
 
 ## RTL freeze and the changes after it
 
@@ -400,7 +386,7 @@ every cell of the kit (`tests/swap_shapes_test.sh`), the flow through placement 
 feedback, in `build/ci`) with the floorplan and scan check and its three
 planted faults, and `signoff --early`, and ends with a line of passed and
 failed counts. The continuous integration run of `.ci/run` on commit
-c3a99c1 passed in 943 s; the swap shape test came after it.
+2d7ff6a, which has the swap shape test, passed in 912 s.
 `.ci/run` installs what it needs and runs
 `make ci`; from a fresh clone of commit e74cf7f (release 1.1) with an empty home folder it
 passed all six steps in 1,038 s. On commit 4b9789a, in a fresh clone with
