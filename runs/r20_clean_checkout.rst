@@ -214,3 +214,16 @@ pin, extracted parasitics, no derate) and the final stage's
      - 344.8
 
 The Integration guide gives these figures.
+
+Release run
+-----------
+
+r20's checkout was brought to commit 3d7ccee, which adds this record,
+``runs/signoff.csv`` from r20, the picture and the documents to 998cbe0,
+and the release run was made alone at 02:55::
+
+    signoff run signoff/rudp.toml --release --out build/signoff/release
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rudp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It took 16.5 minutes. 3d7ccee is tagged ``v1.2.1``.

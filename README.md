@@ -103,6 +103,14 @@ before a sign-off or failed it; each has its record in `runs/`. Every ECO
 that a layout of this project used is the flow's own stage: no ECO script
 or metal patch lies outside the flow.
 
+Release 1.2.1 is commit 3d7ccee (tag `v1.2.1`). In r20's checkout, brought
+to 3d7ccee (records and documents only, so `make` had no stage to redo),
+`signoff run signoff/rudp.toml --release`, run alone, ended in SIGNOFF
+PASS for `rudp`: 28 checks passed, none open (lock, frozen, antenna,
+rebuilt, levels and faults had nothing to judge), and the record check
+found the figures of `runs/signoff.csv` again (16 of 16 items). It took
+16.5 minutes.
+
 ## Release 1.2
 
 Release 1.2 is tagged `v1.2` on the commit that adds run r14's record,
