@@ -470,8 +470,9 @@ abort has no further effect. A START detected at that edge finds the PPDU
 still running and is ignored with STATUS.config_err. The last turn ends at the
 first ``clk`` edge after the transfer of the PPDU's last word. If padding
 follows the last codeword in that turn, the block first discards the padding
-LLRs it has already read, so the turn ends up to three cycles later while
-``dec_ready`` is high, and later still where it is low. If no RU reads the
+LLRs it has already read, 48 a cycle, so the turn ends up to ``WINDOW_LLRS`` /
+48 cycles later while ``dec_ready`` is high (three with the 144-slot window,
+four with 192 slots), and later still where it is low. If no RU reads the
 last symbol, the PPDU ends instead at the fourth ``clk`` edge after its last
 tone is sampled on the last used segment port, once the turns of symbol
 N_SYM - 2 have ended.

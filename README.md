@@ -328,11 +328,12 @@ Open:
   draw (`--seed 1`) on r08's final database passed too; which windows the
   two draws share was not found. No second draw was made on r11, r13, r14
   or r20.
-- The Interface specification, "Decoder stream", End of PPDU, bounds the
-  end of the last turn after padding at three cycles while `dec_ready` is
-  high. That holds for the delivered 144-slot window; with the largest
-  window that the plan allows (192 slots) the turn can end four cycles
-  later. The sentence is not yet corrected.
+- Main after release 1.2.1 corrects one sentence of the Interface
+  specification, "Decoder stream", End of PPDU: the last turn ends up to
+  `WINDOW_LLRS` / 48 cycles after the last word's edge when padding
+  follows (three with the delivered 144-slot window, four with 192 slots),
+  where release 1.2.1 says three. The change is to the documents alone
+  and has no signed-off release yet.
 
 ## RTL freeze and the changes after it
 
