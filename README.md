@@ -394,8 +394,8 @@ ECO stage's round driver with a stand-in for OpenROAD
 every cell of the kit (`tests/swap_shapes_test.sh`), the flow through placement (global placement without timing
 feedback, in `build/ci`) with the floorplan and scan check and its three
 planted faults, and `signoff --early`, and ends with a line of passed and
-failed counts. The continuous integration run of `.ci/run` on commit
-2d7ff6a, which has the swap shape test, passed in 912 s.
+failed counts. `.ci/run` on commit 0497287, in a fresh clone with an empty home
+folder, passed all eight steps in 794 s.
 `.ci/run` installs what it needs and runs
 `make ci`; from a fresh clone of commit e74cf7f (release 1.1) with an empty home folder it
 passed all six steps in 1,038 s. On commit 4b9789a, in a fresh clone with
